@@ -1,0 +1,175 @@
+=========================
+Alchiba-FDE design review
+=========================
+
+The plan of Alchiba-FDE was reviewed before any design work, against the Alchiba-FDE requirements alone, by
+working concrete cases through it. Only faults that could be shown with a failing case were kept. Rows R1 to R13
+come from the review of the plan, and rows S1 to S5 from the review of the revised plan. Row D1 was found while the reset timing was derived
+for the interface document. Each fix is part of the
+Alchiba-FDE specification. A finding is serious when it gives wrong records, a hang or a missed target, and minor
+when it is wrong only in corner cases or states a figure too optimistically. Whether a covering run has passed
+is kept in the run records, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 28 7 24 19
+
+   * - Row
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Local records break the three-cycle pass-through of the up-link.
+     - Copy 1 starts an eight-word record and a word from copy 2 arrives one cycle later. With whole records
+       the passed word leaves 11 cycles after it entered.
+     - serious
+     - Passed words have strict priority and local words use free cycles. Every word carries its source copy
+       and word index, so records of different copies may interleave.
+     - bench run passthrough, pass-through latency check
+   * - R2
+     - Broadcasts stop at the top copy.
+     - The top copy claims a broadcast model write and does not forward it, so copies 1 and 2 run a stale
+       model.
+     - serious
+     - Broadcasts are claimed and forwarded. The buffer entry frees when the south output has taken the beat.
+     - bench run broadcast
+   * - R3
+     - A write to a busy copy blocks the common down-link.
+     - Tile k+1 for copy 0 arrives while copy 0 runs a stage-0 tree of tile k (about 30,000 cycles). Held at
+       the head of the only buffer it blocks the packets of copies 1 and 2, and written it corrupts tile k.
+     - serious
+     - Tile writes, model writes and starts are taken only while idle, otherwise dropped and reported in an
+       error record. The local side never holds the buffer.
+     - bench run busy
+   * - R4
+     - A short reset pulse leaks credits and record fragments.
+     - After a reset pulse of one or two cycles, credits that copy B freed before its reset reach copy A after
+       A's reset, so A holds 10 credits for 8 entries. Up-link fragments misframe later records.
+     - serious
+     - The internal reset and ``rst_n_out`` are stretched to at least 8 cycles. Ports in reset ignore credits
+       and drop beats. First credits come four cycles after reset ends. The chip's link ends reset with the
+       top copy.
+     - ``models/link_credit.m`` with pulses of one, two and eight cycles, bench runs reset and murphi
+   * - R5
+     - Port budgets have no hold side, so two abutted copies can miss hold.
+     - At the fast corner the path from copy A's south register to copy B's north register has +0.07 ns with
+       both registers at their mean and -0.05 ns with 60 ps offsets in opposite directions. Block runs with
+       3.5 ns minimum delays do not see it.
+     - serious
+     - Minimum input delay 0 and minimum output delay -0.1 ns from the mean clock arrival, and port registers
+       within 100 ps of the mean.
+     - flat timing of two abutted copies at the slow and fast corners, clock tree check, sign-off timing
+   * - R6
+     - A lane that stalls on every lost pixel reaches only 0.37 evaluations per cycle.
+     - Four lanes of eight windows stepped cycle by cycle with random offsets use 2.7 of the 4 bank words a
+       cycle, and 7% of the requests share a word.
+     - serious
+     - A granted pixel is kept, a lane goes on starting evaluations while up to two evaluations wait for replay, the
+       throughput model is run before the RTL, and ``LANES`` above 4 is expected to fail.
+     - ``model/throughput.py``, the bench run workload against the goal of 0.4
+   * - R7
+     - Rotating priority per bank livelocks two lanes.
+     - Lanes 0 and 1 each need one word in bank 0 and one in bank 1. The pointers alternate, and a replay of
+       the whole evaluation never completes.
+     - serious
+     - A granted pixel is kept, and losers are replayed oldest first across all banks.
+     - ``models/bank_arbiter.m`` with the crossed case, bench run conflict
+   * - R8
+     - BIST entered during traffic corrupts memories and records.
+     - ``bist_en`` rises while the lanes read every bank. A_MEN stays high across the switch of A_BIST_EN,
+       which the SRAM datasheet forbids, and the sequencer then resumes on March data.
+     - serious
+     - BIST starts only when the copy is idle, every MEN is low one cycle on each side of the switch, the links
+       keep passing, and the model and tile are loaded again.
+     - bench run bist, started in mid-traffic with an injected SRAM fault
+   * - R9
+     - Overlapping waves restore cleared survivor bits.
+     - With ``LANES`` = 4, waves 0 and 1 both come from bitmap word 0. Wave 1 writes back the whole word it
+       read and revives the windows that wave 0 rejected.
+     - serious
+     - Pass bits are written through the bit mask, and stage s+1 never passes a word that stage s has not
+       written.
+     - bench runs bitmap and workload, bit-exact records
+   * - R10
+     - SRAM input hold binds at the slow corner too.
+     - A_DIN hold is 1.03 ns at the slow corner, so a delay cell sized at the fast corner leaves -0.05 ns at
+       the slow one. With driven masks about 2,200 pins need repair.
+     - serious
+     - Hold is repaired at both corners with about 0.8 ns of delay per timed SRAM input (about 1,200 cells),
+       masks are tied high where unused, and BIST data is generated beside each macro.
+     - sign-off hold slack at both corners, hold-cell count in the run records
+   * - R11
+     - The centre channel cannot carry the node store buses.
+     - 110 + 2 x 784.48 + 80 um fill a core of 1,760 um with no room for halos. About 280 wires in the north
+       half meet about 166 tracks once the halos are taken.
+     - serious
+     - The centre channel is 200 um, the width is derived from the macro columns, halos and channels, and
+       model writes run down the link channel.
+     - floorplan check, global-route overflow of the first full layout run
+   * - R12
+     - Landmark coordinates wrap and pixel reads alias at the tile edges.
+     - x = 0.5 plus an increment of -1.0 wraps to 255.5, and a read at column 130 falls into the row four
+       below.
+     - minor
+     - Coordinates saturate to 0 to 127.9375 and reads clamp to 0 to 127, in the model and the RTL alike.
+     - bench run corners, bit-exact to the model
+   * - R13
+     - The SRAM read and crossbar figures are optimistic.
+     - At a real clock slew and load the read takes 6.52 ns, which leaves about 1.3 ns, and the crossbar wire
+       reaches 1.35 mm.
+     - minor
+     - The figures are restated in the timing budget, and capture registers sit at the SRAM pins.
+     - sign-off setup timing at the slow corner
+   * - S1
+     - A short reset loses the chip's up-link credits and can hang the column.
+     - The top copy takes a one-cycle reset pulse. The chip's receiver, reset without a stretch, returns its 8
+       credits while the copy is still in its 8-cycle reset. The copy ignores them, its up-link counter stays at
+       0 and no record of any copy leaves the column.
+     - serious
+     - The chip's down-link sender and up-link receiver reset with the top copy, stretch the reset to 8 cycles
+       like a copy, and return their first credits four cycles after their reset ends.
+     - bench run reset, with the testbench playing the chip's ends by the same rule, and
+       ``models/link_credit.m``, since the chip's ends follow the rule of a copy
+   * - S2
+     - Tracks cannot tell one tile or frame from another.
+     - Two tiles of one frame at different origins each find a face at window (40, 40). In tile coordinates
+       the second face matches the first face's track, and nothing separates levels or frames.
+     - serious
+     - The start command carries the frame number, tile origin and pyramid level. Tracks match in level
+       coordinates at the same level, age by frame number, and are invalidated at reset and at BIST start.
+     - bench runs faces (tracks across frames, tiles and levels), bist and reset
+   * - S3
+     - One face can fill the 16-entry track table.
+     - A face seen by 20 neighbouring survivor windows gives 16 face records and takes all 16 track entries,
+       because nothing groups neighbouring survivors.
+     - serious
+     - Survivors within 10 in x and y of an accepted face are merged. At most 16 faces are accepted and the
+       rest are counted in faces dropped, saturating at 255.
+     - bench run faces
+   * - S4
+     - The next stage can read a half-updated bitmap word and revive a rejected window.
+     - Stage s+1 reads a word after wave A has written its windows of it and before wave B has. B's windows
+       still read as survivors, run stage s+1, and those that pass are written back as 1 even where B
+       rejected them.
+     - serious
+     - Stage s+1 reads a bitmap word only after every stage-s window of it has written its pass bit.
+     - bench runs bitmap and workload, bit-exact records
+   * - S5
+     - Error records have nowhere to go when the record queue is full.
+     - A burst of packets for a busy copy arrives while its record queue is full of face records. The decoder
+       must either hold the down-link buffer, which breaks pass-through, or lose the reports.
+     - serious
+     - A 16-bit saturating drop count with cause bits is held outside the queue. One error record is queued
+       when there is room, and several drops may share it.
+     - bench run busy, by the sum of the counts
+   * - D1
+     - The up-link between two copies stays empty after every reset.
+     - Copy A ends its reset at edge R and copy B below it at R+11. A's up-link receiver returned its 8 first
+       credits after edges R+3 to R+10, which B sampled while still in reset and ignored, so B's counter
+       stayed at 0 and no word of B or of the copies below ever reached the chip.
+     - serious
+     - The up-link receiver returns its first credits after edges R+14 to R+21, four cycles after the copy
+       below leaves reset. The down-link receiver keeps R+3 to R+10.
+     - bench run reset (first credits on ``ul_in_credit``), models/link_credit.m

@@ -1,0 +1,13 @@
+=====================
+Alchiba-FDE documents
+=====================
+
+- `Alchiba-FDE specification <spec.rst>`_: the design, schedule, memory map, functions, floorplan, power and
+  timing budget
+- `Alchiba-FDE interface <interface.rst>`_: ports, links, packets, records, reset timing, BIST and the outcome
+  where requests meet
+- `Alchiba-FDE reference model <model.rst>`_: the bit-exact model, the cascade format and the throughput model
+- `Alchiba-FDE protocol models <protocol_models.rst>`_: the Murphi models of the credit links and the bank
+  arbiter
+- `Alchiba-FDE design review <design_review.rst>`_: findings, fixes and the runs that cover them
+- `Alchiba-FDE integration notes <integration.rst>`_: what the chip provides around the column

@@ -1,0 +1,151 @@
+=============================
+Alchiba-FDE integration notes
+=============================
+
+The chip places three copies of Alchiba-FDE in a column, each working on one horizontal band of the scaler's
+960x540 pyramid stream. The copies abut north to south pin to pin, with no logic between them, so the down-link,
+the up-link, the reset chain and the scan chains pass from copy to copy through the seams. These notes give what
+the chip must provide around the column. The pins and their timing are in the Alchiba-FDE interface document, and
+the floorplan and budgets in the Alchiba-FDE specification.
+
+
+The column
+==========
+
+All three copies are placed in the same orientation (R0) at the same x, one die height (1,833.30 um, estimate
+until RTL freeze) apart. The south edge of one copy is then the north edge of the next, and each north pin meets
+its partner on the same layer at the same x offset.
+
+=========== ============ ==============================================================================
+Copy        ``copy_id``  Neighbours
+=========== ============ ==============================================================================
+top         0            north pins to the scaler's down-link sender and the chip's up-link receiver
+middle      1            abutted above and below
+bottom      2            south pins tied off as below
+=========== ============ ==============================================================================
+
+The ``copy_id`` pins are tie pins on the west edge. Any three distinct values from 0 to 2 work, because a copy
+claims the packets that carry its own ID and tags its records with it. The value 3 must not be used, because
+destination 3 is the broadcast and source 3 does not exist. We number the copies from the top, as in the
+table.
+
+The scaler sends each copy the tiles of its band as tile writes with the copy's ID as destination, followed by a
+start command with the frame number, the tile origin and the pyramid level. The model is usually sent once as a
+broadcast. A copy takes writes and start commands only while it is idle, between its tile-done record and its
+next start, so the scaler should wait for a copy's tile-done record before it sends that copy's next tile. A
+packet sent to a busy copy is dropped and reported in an error record.
+
+Top copy
+--------
+
+The scaler's down-link sender and the chip's up-link receiver follow the credit protocol of the interface
+document, section Links. The receiver needs at least 8 entries, returns exactly 8 initial credits and then one
+credit per freed entry, at most one per cycle. It should accept a word every cycle in steady state, because a
+missing credit at the top holds the passed words of all three copies.
+
+Both must be reset with the top copy, from the same ``rst_n``, and must behave at reset like a copy:
+
+1. They capture ``rst_n`` in a register and stay in reset for 7 more cycles after the captured value returns to 1.
+   With the same capture and counter their reset ends at the same edge R as the top copy's.
+2. The sender's credit counter is 0 at edge R and counts credits sampled from edge R+1 on. It must not keep any
+   credit from before the reset.
+3. The receiver drives no credit while in reset and returns its 8 initial credits in the cycles after edges R+3
+   to R+10, four cycles after its reset ends.
+
+A receiver that comes out of a short reset without this wait returns its credits while the top copy is still in
+reset. The copy ignores them, its up-link counter stays at 0, its local and passed words pile up, and the whole
+column hangs (case S1 of the Alchiba-FDE design review). A sender that keeps credits from before the reset can
+overrun the top copy's buffer.
+
+Bottom copy
+-----------
+
+================== ========= ============================================================
+Pin                Tie       Reason
+================== ========= ============================================================
+``dl_out_credit``  high      the counter saturates at 8, so the forwarded stream drains
+``ul_in_valid``    low       no copy below
+``ul_in_data``     low       no copy below
+================== ========= ============================================================
+
+The bottom copy's ``dl_out_*``, ``ul_in_credit`` and ``rst_n_out`` stay unconnected. Its ``scan_out`` is the
+column's scan output.
+
+Up-link records
+---------------
+
+Every up-link word carries its source copy in bits 31 to 30 and its index in the record in bits 29 to 27. Words
+of different copies may interleave, but each copy's words stay in order and its records do not interleave. The
+chip therefore keeps one eight-word buffer per source copy, puts each word at its index and takes the record
+when index 7 arrives. The kind in bits 26 to 24 of word 0 tells face (1), tile-done (2) and error (3) records
+apart. A reset of the column loses partial records, so the receiver clears its buffers with its own reset.
+
+
+Test
+====
+
+Scan
+----
+
+Because ``scan_in`` and ``scan_out`` abut, the eight chains of the three copies join into eight chains of the
+column. The chip drives ``scan_in`` of the top copy and observes ``scan_out`` of the bottom copy. Each copy's
+``clk`` and ``scan_en`` are on its west edge and must be driven for all three. The shift mode runs at 40 ns, and
+``scan_en`` holds the internal reset inactive during shift.
+
+BIST
+----
+
+Each copy has its own ``bist_en``, ``bist_done`` and ``bist_fail`` on its west edge, so the copies can be tested
+together or one at a time. The chip raises ``bist_en`` and holds it. A busy copy finishes its tile first. The chip
+waits for ``bist_done``, reads the eight ``bist_fail`` bits and lowers ``bist_en``. The links keep passing traffic
+during BIST, but packets for a copy in BIST are dropped and reported. BIST destroys the contents of every SRAM
+and invalidates the track table, so the model and the next tile must be sent again before the next start.
+
+
+Physical rules
+==============
+
+Clock
+-----
+
+``clk`` enters at the middle of the west edge of each copy. The insertion delay from that pin to the block's
+registers and SRAM clock pins is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns. The chip must
+match its clock arrival at the scaler's link registers and at the chip's up-link receiver to this insertion delay.
+The block's flat run of two abutted copies drives both ``clk`` pins from one source with no skew between them.
+Any skew between the copies' ``clk`` pins comes out of the 0.1 ns hold margin that each copy keeps on its
+outputs, so the chip must keep it small and check the column in its own flat timing.
+
+Power
+-----
+
+The block's supply pins are TopMetal1 straps that run north to south over the whole die at one pitch, so the
+straps of abutted copies join at the seams. Over the notch they stop at its north and south edges. The block
+uses Metal5 and TopMetal1 for its grid.
+
+The chip feeds the block from TopMetal2. We assume chip TopMetal2 straps running east to west, with a strap of
+each rail every 200 um, VDD at y = 100 + 200k um and VSS at y = 200 + 200k um in each copy's die coordinates
+(k = 0 to 8), connected to every TopMetal1 strap of the same net that they cross. These crossings are the feed
+points of the block's static IR-drop run.
+
+Static drop is at most 3% per rail over the two levels. The block takes 2% from the feed points to its cells and
+macros, and the chip has 1% from its supply to the feed points. A chip grid with fewer crossings than assumed
+needs a new IR run of the block with the chip's own feed points.
+
+Outline, keep-outs and layers
+-----------------------------
+
+The die is a rectangle with a notch, 400 um deep and 480 um tall, cut from the middle of its east edge. The notch
+is outside the block: it has no rows, wires, straps or fill, and the scaler's line buffer can be placed there.
+No pin faces the notch or the east edge. The abstract LEF describes the notched outline.
+
+Along the north and south edges the block keeps its metal 1 um away from the edge, pins and supply straps aside,
+so the metal of two abutted copies stays at legal spacing across the seam.
+
+================ ==============================================================
+Layers           Use
+================ ==============================================================
+Metal1 to Metal5 signals of the block
+Metal5           block power grid (east to west)
+TopMetal1        block power grid and supply pins (north to south)
+TopMetal2        chip only, and the only layer the chip may use over the block
+================ ==============================================================
