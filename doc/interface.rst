@@ -58,7 +58,9 @@ Credit protocol
 Both links use the same credit protocol. A sender keeps a credit counter that is 0 after reset. Each cycle in
 which its credit input is sampled high adds one, each beat sent takes one, and the counter saturates at 8. A
 sender may send one beat in a cycle in which its counter is above 0, and a credit and a beat in the same cycle
-leave the counter unchanged.
+leave the counter unchanged. The credit input is captured by a register at the pin, like every input, so a
+credit sampled at edge k reaches the counter at edge k+1, and a beat that waited for it is driven on the output
+from edge k+2 and sampled by the receiver at edge k+3.
 
 A receiver has an 8-entry buffer. It returns one credit, a one-cycle high on its credit output, for each entry
 that frees, and never more than one per cycle, so a credit can lag its entry by a few cycles. After its own reset
@@ -71,7 +73,9 @@ Pass-through
 A beat sampled on ``dl_in`` at edge n is driven on ``dl_out`` from edge n+2, so the next copy samples it at edge
 n+3, whenever ``dl_out`` has credit. The same holds from ``ul_in`` to ``ul_out``. The path is the input register
 at the pin edge, the 8-entry buffer in the middle of the block and the output register at the far edge. Only a
-missing credit of the next copy can hold a passing beat, and no local unit ever holds the buffer.
+missing credit of the next copy can hold a passing beat, and no local unit ever holds the buffer. The buffer
+releases one beat a cycle in arrival order, so after a wait for credit a beat that is only for this copy takes
+its own cycle at the head, and the forwarded beats behind it leave one cycle later.
 
 Down-link beats
 ---------------
