@@ -1,6 +1,6 @@
 // Alchiba-FDE top: face detection and landmark engine, one copy of the column
 module fde #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,0 +1,12 @@
+# settings of the bad case: as the flow's, with two scan chains
+set utilization 0.53
+set notch_depth 400.0
+set notch_height 480.0
+set link_channel 110.0
+set core_margin_x 1.92
+set core_margin_y 3.78
+set edge_keepout 1.0
+set north_south_layers {Metal2 Metal4}
+set west_layers {Metal3 Metal5}
+set scan_chains 2
+set signal_layers Metal2-Metal5
