@@ -1,0 +1,35 @@
+# Libraries, design and constraints for every stage
+# The kit's views as the flow platform holds them, which sign-off reads too.
+set views $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+# Slow corner. The SRAMs' timing comes from the kit's own folder, because the platform's copy limits the
+# read data pins to a load of nearly nothing.
+read_liberty $views/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach sram $srams {
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
+
+# the netlist for the first stage, the last stage's database after it
+if {$::env(FLOW_INPUT) ne ""} {
+    read_db $::env(FLOW_INPUT)
+} else {
+    read_lef $views/lef/sg13g2_tech.lef
+    read_lef $views/lef/sg13g2_stdcell.lef
+    foreach sram $srams {
+        read_lef $views/lef/$sram.lef
+    }
+    read_verilog $::env(FLOW_NETLIST)
+    link_design fde
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+read_sdc $::env(FLOW_SDC)
+
+# wires
+source $views/setRC.tcl
+
+# Scan flops come from the swap alone, and the platform's clock gates and hold cell are not for repair.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}

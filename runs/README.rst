@@ -1,0 +1,84 @@
+Layout runs
+===========
+
+Each row is one layout run of the block at the slow corner (1.08 V, 125 C) in the functional mode, with
+scan flops, clock gates, 5% derates and 0.26 ns of setup uncertainty. The clock is still ideal, so the
+hold column shows what hold repair after the clock tree must mend (mostly the SRAM input hold times).
+No run is routed yet: the overflow comes from a global route of the placed cells on Metal2 to Metal5,
+and there is no DRC count.
+
+Runs 02 to 06 use one netlist of the RTL (54,172 cells, 9,235 registers, cell area 875,147 um2), so that
+their figures compare. Run 07 is the flow of ``flow/flow.mk`` on the RTL as it stood at the end.
+
+==== ======================= ========================== ======== ======== ======== ======== ====== ===================
+Run  Record                  Netlist                    Stage    WNS (ns) TNS (ns) Hold     Ovfl.  Area (um2, util.)
+==== ======================= ========================== ======== ======== ======== ======== ====== ===================
+01   `01_standin`_           stand-in, 33,364 cells     placed   +0.115   0.000    -0.424   0      1,745,630 (53%)
+02   `02_plan`_              RTL, 54,172 cells          placed   -2.316   -6.878   -0.610   0      2,166,985 (55%)
+03   `03_capture_strips`_    RTL, 54,172 cells          placed   -0.272   -0.272   -0.647   0      2,164,697 (55%)
+04   `04_wrapper_groups`_    RTL, 54,172 cells          placed   -0.967   -75.495  -0.538   0      2,154,745 (55%)
+05   `05_register_strips`_   RTL, 54,172 cells          placed   +0.168   0.000    -0.605   0      2,157,903 (55%)
+06   `06_views`_             RTL, 54,172 cells          placed   +0.011   0.000    -0.554   1      2,157,163 (55%)
+07   `07_flow`_              RTL, 46,029 cells          placed   +0.160   0.000    -0.488   0      2,029,333 (55%)
+==== ======================= ========================== ======== ======== ======== ======== ====== ===================
+
+Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
+number of global-route edges short of tracks after the router's own extra passes.
+
+.. _01_standin: 01_standin.rst
+.. _02_plan: 02_plan.rst
+.. _03_capture_strips: 03_capture_strips.rst
+.. _04_wrapper_groups: 04_wrapper_groups.rst
+.. _05_register_strips: 05_register_strips.rst
+.. _06_views: 06_views.rst
+.. _07_flow: 07_flow.rst
+
+Floorplan
+---------
+
+The die follows from the measured area of synthesis, as ``flow/floorplan.tcl`` derives and prints it. For
+the netlist of runs 02 to 06:
+
+================================  ==============  ==================================================
+Figure                            Value           Derivation
+================================  ==============  ==================================================
+Core width                        1,899.36 um     110 link channel + 10 halo + 784.48 + 200 centre
+                                                  channel + 784.48 + 10 halo, up to whole sites
+Cells (synthesis)                 875,147 um2     before the scan swap
+Macros                            1,101,206 um2   seven 512x64 and one 64x64
+Core notch                        400.32 x        the die notch with the core margin around it,
+                                  487.62 um       on whole sites and rows
+Core height                       2,067.66 um     ((cells + macros) / 0.53 + notch) / width, up to
+                                                  whole rows
+Die                               1,903.2 x       core plus 1.92 um each side and 3.78 um (one row)
+                                  2,075.22 um     north and south
+Utilization                       0.530           over the core without its notch
+Central band                      1,139 um        between tile banks 0/1 and 2/3
+================================  ==============  ==================================================
+
+The plan expected about 1,900 x 1,820 um with 0.63 mm2 of cells. The RTL brings 0.875 mm2, which makes
+the die about 250 um taller and the central band about 250 um wider than planned. North and south of the
+macros a 60 um channel holds the capture registers of the SRAMs whose pins face the edge.
+
+Cells by unit
+-------------
+
+Synthesis keeps the units as groups and reports their cells (``build/fde/synth/cells_by_module.txt``).
+For the netlist of runs 02 to 06 (54,172 cells with the eight macros), before the scan swap:
+
+==================  ========  ==================  ========
+Unit                Cells     Unit                Cells
+==================  ========  ==================  ========
+tree_lane (x4)      27,668    node_file           1,771
+landmark_unit       6,574     ul_link             1,410
+top level           4,147     track_table         584
+window_seq          2,769     sram_64x64          453
+sram_512x64 (x7)    2,643     packet_decoder      391
+dl_link             2,556     node_store          375
+record_out          1,988     others              703
+==================  ========  ==================  ========
+
+The cells of the top level are the buffers and gates that optimization moved across the unit borders.
+The modules of the report add up to 54,032 cells, and it does not say where the other 140 of the netlist
+belong. The four lanes are half of the design, and the netlist is 1.8 times the 30,000 cells of the
+estimate, within the ceiling of 60,000.
