@@ -1,0 +1,4 @@
+# The four team tools that CI needs on the machine, sourced by .ci/run.
+for tool in gatesyn laypnr poppy eqcheck; do
+    command -v "$tool" > /dev/null || { echo "missing tool: $tool"; exit 1; }
+done

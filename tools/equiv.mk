@@ -1,0 +1,35 @@
+# Equivalence of the last layout netlist with the RTL, in functional mode (scan_en held at 0).
+# The checker refuses paths through a link and inputs in its working folder, so it runs in the real
+# build folder with the inputs one folder below.
+
+EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_NETLIST ?= $(FDE_BUILD)/global.v
+
+equiv: $(EQUIV_NETLIST)
+	@set -e; dir=$$(realpath -m build)/fde/equiv; rm -rf $$dir; mkdir -p $$dir/in; \
+	gatesyn ref --top fde $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		-o $$dir/in/ref.v --findings $$dir/in/findings.txt $(FDE_RTL) > $$dir/ref.log 2>&1; \
+	python3 scripts/strip_port.py scan_out $(EQUIV_NETLIST) $$dir/in/net.v; \
+	cp -r $(FDE_BUILD)/synth/stages $$dir/in/stages; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'fde'"; \
+	  echo "verilog_design2_top: 'fde'"; \
+	  echo "liberty_files: [$$(echo $(EQUIV_LIBS) | sed 's/ /, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "threads: 8"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $$dir/job.yaml; \
+	cd $$dir && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -5 run.log; \
+	if [ $$status -ne 0 ]; then echo "equivalence: not proved (exit $$status)"; exit 1; fi; \
+	echo "equivalence: proved"
