@@ -468,7 +468,11 @@ def generate(folder, log=print):
 
 def compare(generated, committed):
     differences = []
-    for name in sorted(set(os.listdir(generated)) | set(os.listdir(committed) if os.path.isdir(committed) else [])):
+    # other checks keep their own inputs beside the cases, in folders without a stimulus
+    ours = set()
+    if os.path.isdir(committed):
+        ours = {name for name in os.listdir(committed) if os.path.exists(os.path.join(committed, name, "stim.hex"))}
+    for name in sorted(set(os.listdir(generated)) | ours):
         for file in ("stim.hex", "expect.hex", "info.hex"):
             a = os.path.join(generated, name, file)
             b = os.path.join(committed, name, file)
@@ -483,7 +487,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--cases", default=CASES, help="case folder (default tests/cases)")
     parser.add_argument("--lanes", type=int, default=LANES,
-                        help="LANES written into tile-done records; the committed cases use 4")
+                        help="LANES written into tile-done records; the committed cases use 3")
     args = parser.parse_args()
     LANES = args.lanes
 
