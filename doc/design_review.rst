@@ -2,13 +2,17 @@
 Alchiba-FDE design review
 =========================
 
-The plan of Alchiba-FDE was reviewed before any design work, against the Alchiba-FDE requirements alone, by
-working concrete cases through it. Only faults that could be shown with a failing case were kept. Rows R1 to R13
-come from the review of the plan, and rows S1 to S5 from the review of the revised plan. Row D1 was found while the reset timing was derived
-for the interface document. Each fix is part of the
-Alchiba-FDE specification. A finding is serious when it gives wrong records, a hang or a missed target, and minor
-when it is wrong only in corner cases or states a figure too optimistically. Whether a covering run has passed
-is kept in the run records, not here.
+The plan of Alchiba-FDE was reviewed before any design work, against the Alchiba-FDE requirements alone, by working
+concrete cases through it. Only faults that could be shown with a failing case were kept. Rows R1 to R13 come from the
+review of the plan, and rows S1 to S5 from the review of the revised plan. Row D1 was found while the reset timing was
+derived for the interface document. Each fix is part of the Alchiba-FDE specification. A finding is serious when it
+gives wrong records, a hang or a missed target, and minor when it is wrong only in corner cases or states a figure too
+optimistically.
+
+The last column names the tests and runs that cover each row: the bench runs by name (see the Alchiba-FDE verification
+document, section Testbench), the throughput model, the protocol models, the floorplan check, the layout runs and the
+sign-off runs. Entries marked "own check" are the project's own check scripts for what the sign-off command does not
+measure, and they have not run yet. The result of each row is kept in the run records, not here.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +31,7 @@ is kept in the run records, not here.
      - serious
      - Passed words have strict priority and local words use free cycles. Every word carries its source copy
        and word index, so records of different copies may interleave.
-     - bench run passthrough, pass-through latency check
+     - bench run passthrough, own check: pass-through latency
    * - R2
      - Broadcasts stop at the top copy.
      - The top copy claims a broadcast model write and does not forward it, so copies 1 and 2 run a stale
@@ -60,15 +64,18 @@ is kept in the run records, not here.
      - serious
      - Minimum input delay 0 and minimum output delay -0.1 ns from the mean clock arrival, and port registers
        within 100 ps of the mean.
-     - flat timing of two abutted copies at the slow and fast corners, clock tree check, sign-off timing
+     - own check: flat timing of two abutted copies at the slow and fast corners, own check: clock tree,
+       sign-off port budgets and skew at the port registers
    * - R6
      - A lane that stalls on every lost pixel reaches only 0.37 evaluations per cycle.
      - Four lanes of eight windows stepped cycle by cycle with random offsets use 2.7 of the 4 bank words a
        cycle, and 7% of the requests share a word.
      - serious
-     - A granted pixel is kept, a lane goes on starting evaluations while up to two evaluations wait for replay, the
-       throughput model is run before the RTL, and ``LANES`` above 4 is expected to fail.
-     - ``model/throughput.py``, the bench run workload against the goal of 0.4
+     - A granted pixel is kept, a lane goes on starting evaluations while up to two evaluations wait for
+       replay, and the throughput model is run before the RTL. ``LANES`` above 4 was expected to fail, and it
+       is set from the model and the first synthesis.
+     - ``model/throughput.py`` (0.617 at three lanes, every value from 3 to 6 passes), bench run workload
+       against the goal of 0.4 (0.6247 in the sign-off bench run at three lanes)
    * - R7
      - Rotating priority per bank livelocks two lanes.
      - Lanes 0 and 1 each need one word in bank 0 and one in bank 1. The pointers alternate, and a replay of
@@ -83,7 +90,7 @@ is kept in the run records, not here.
      - serious
      - BIST starts only when the copy is idle, every MEN is low one cycle on each side of the switch, the links
        keep passing, and the model and tile are loaded again.
-     - bench run bist, started in mid-traffic with an injected SRAM fault
+     - bench run bist, started in mid-traffic with a fault injected in tile bank 2
    * - R9
      - Overlapping waves restore cleared survivor bits.
      - With ``LANES`` = 4, waves 0 and 1 both come from bitmap word 0. Wave 1 writes back the whole word it
@@ -99,7 +106,7 @@ is kept in the run records, not here.
      - serious
      - Hold is repaired at both corners with about 0.8 ns of delay per timed SRAM input (about 1,200 cells),
        masks are tied high where unused, and BIST data is generated beside each macro.
-     - sign-off hold slack at both corners, hold-cell count in the run records
+     - sign-off hold at the fast and slow corners, hold-cell count in the layout runs
    * - R11
      - The centre channel cannot carry the node store buses.
      - 110 + 2 x 784.48 + 80 um fill a core of 1,760 um with no room for halos. About 280 wires in the north
@@ -107,7 +114,8 @@ is kept in the run records, not here.
      - serious
      - The centre channel is 200 um, the width is derived from the macro columns, halos and channels, and
        model writes run down the link channel.
-     - floorplan check, global-route overflow of the first full layout run
+     - floorplan check (``scripts/check_floorplan.py``), global route of run 07 with the 200 um centre
+       channel, overflow 0
    * - R12
      - Landmark coordinates wrap and pixel reads alias at the tile edges.
      - x = 0.5 plus an increment of -1.0 wraps to 255.5, and a read at column 130 falls into the row four
@@ -121,7 +129,7 @@ is kept in the run records, not here.
        reaches 1.35 mm.
      - minor
      - The figures are restated in the timing budget, and capture registers sit at the SRAM pins.
-     - sign-off setup timing at the slow corner
+     - sign-off setup at the slow corner, placed timing of runs 02, 03 and 07 (+0.160 ns in run 07)
    * - S1
      - A short reset loses the chip's up-link credits and can hang the column.
      - The top copy takes a one-cycle reset pulse. The chip's receiver, reset without a stretch, returns its 8
@@ -130,8 +138,8 @@ is kept in the run records, not here.
      - serious
      - The chip's down-link sender and up-link receiver reset with the top copy, stretch the reset to 8 cycles
        like a copy, and return their first credits four cycles after their reset ends.
-     - bench run reset, with the testbench playing the chip's ends by the same rule, and
-       ``models/link_credit.m``, since the chip's ends follow the rule of a copy
+     - bench run reset, with the testbench playing the chip's ends by the same rule, bench run murphi, and
+       ``models/link_credit.m``, whose chip ends follow the rule of a copy
    * - S2
      - Tracks cannot tell one tile or frame from another.
      - Two tiles of one frame at different origins each find a face at window (40, 40). In tile coordinates
@@ -163,7 +171,7 @@ is kept in the run records, not here.
      - serious
      - A 16-bit saturating drop count with cause bits is held outside the queue. One error record is queued
        when there is room, and several drops may share it.
-     - bench run busy, by the sum of the counts
+     - bench runs busy and murphi, by the sum of the counts
    * - D1
      - The up-link between two copies stays empty after every reset.
      - Copy A ends its reset at edge R and copy B below it at R+11. A's up-link receiver returned its 8 first
@@ -172,4 +180,5 @@ is kept in the run records, not here.
      - serious
      - The up-link receiver returns its first credits after edges R+14 to R+21, four cycles after the copy
        below leaves reset. The down-link receiver keeps R+3 to R+10.
-     - bench run reset (first credits on ``ul_in_credit``), models/link_credit.m
+     - bench runs reset and murphi (first credits on ``ul_in_credit`` after every reset),
+       ``models/link_credit.m``

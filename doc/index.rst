@@ -9,5 +9,6 @@ Alchiba-FDE documents
 - `Alchiba-FDE reference model <model.rst>`_: the bit-exact model, the cascade format and the throughput model
 - `Alchiba-FDE protocol models <protocol_models.rst>`_: the Murphi models of the credit links and the bank
   arbiter
+- `Alchiba-FDE verification <verification.rst>`_: the testbench and its runs, the models and the results so far
 - `Alchiba-FDE design review <design_review.rst>`_: findings, fixes and the runs that cover them
 - `Alchiba-FDE integration notes <integration.rst>`_: what the chip provides around the column

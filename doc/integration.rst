@@ -12,9 +12,10 @@ the floorplan and budgets in the Alchiba-FDE specification.
 The column
 ==========
 
-All three copies are placed in the same orientation (R0) at the same x, one die height (1,833.30 um, estimate
-until RTL freeze) apart. The south edge of one copy is then the north edge of the next, and each north pin meets
-its partner on the same layer at the same x offset.
+All three copies are placed in the same orientation (R0) at the same x, one die height apart. The die is 1,903.20 x
+1,961.82 um in run 07 of the layout runs, and its height is fixed only at RTL freeze, because it follows the
+synthesized cell area. The south edge of one copy is then the north edge of the next, and each north pin meets its
+partner on the same layer at the same x offset.
 
 =========== ============ ==============================================================================
 Copy        ``copy_id``  Neighbours
@@ -50,7 +51,9 @@ Both must be reset with the top copy, from the same ``rst_n``, and must behave a
 2. The sender's credit counter is 0 at edge R and counts credits sampled from edge R+1 on. It must not keep any
    credit from before the reset.
 3. The receiver drives no credit while in reset and returns its 8 initial credits in the cycles after edges R+3
-   to R+10, four cycles after its reset ends.
+   to R+10, four cycles after its reset ends. This differs from a copy's own up-link receiver, which waits for
+   the copy below and returns its credits after edges R+14 to R+21. The chip's receiver has the top copy as its
+   sender, and the two share one reset.
 
 A receiver that comes out of a short reset without this wait returns its credits while the top copy is still in
 reset. The copy ignores them, its up-link counter stays at 0, its local and passed words pile up, and the whole
@@ -97,9 +100,10 @@ BIST
 
 Each copy has its own ``bist_en``, ``bist_done`` and ``bist_fail`` on its west edge, so the copies can be tested
 together or one at a time. The chip raises ``bist_en`` and holds it. A busy copy finishes its tile first. The chip
-waits for ``bist_done``, reads the eight ``bist_fail`` bits and lowers ``bist_en``. The links keep passing traffic
-during BIST, but packets for a copy in BIST are dropped and reported. BIST destroys the contents of every SRAM
-and invalidates the track table, so the model and the next tile must be sent again before the next start.
+waits for ``bist_done``, which rises 5,124 cycles after BIST takes effect, reads the eight ``bist_fail`` bits and
+lowers ``bist_en``. The copy takes packets again three cycles after it has sampled ``bist_en`` low. The links keep
+passing traffic during BIST, but packets for a copy in BIST are dropped and reported. BIST destroys the contents of
+every SRAM and invalidates the track table, so the model and the next tile must be sent again before the next start.
 
 
 Physical rules
@@ -119,8 +123,8 @@ Power
 -----
 
 The block's supply pins are TopMetal1 straps that run north to south over the whole die at one pitch, so the
-straps of abutted copies join at the seams. Over the notch they stop at its north and south edges. The block
-uses Metal5 and TopMetal1 for its grid.
+straps of abutted copies join at the seams. Over the notch they stop at its north and south edges. The block's
+grid uses TopMetal1 over the whole die and Metal5 over the SRAMs only.
 
 The chip feeds the block from TopMetal2. We assume chip TopMetal2 straps running east to west, with a strap of
 each rail every 200 um, VDD at y = 100 + 200k um and VSS at y = 200 + 200k um in each copy's die coordinates
@@ -134,9 +138,10 @@ needs a new IR run of the block with the chip's own feed points.
 Outline, keep-outs and layers
 -----------------------------
 
-The die is a rectangle with a notch, 400 um deep and 480 um tall, cut from the middle of its east edge. The notch
-is outside the block: it has no rows, wires, straps or fill, and the scaler's line buffer can be placed there.
-No pin faces the notch or the east edge. The abstract LEF describes the notched outline.
+The die is a rectangle with a notch, 400 um deep and 480 um tall, cut from the middle of its east edge. In run 07 the
+notch spans x = 1,503.20 to 1,903.20 um and y = 740.91 to 1,220.91 um. The notch is outside the block: it has no rows,
+wires, straps or fill, and the scaler's line buffer can be placed there. No pin faces the notch or the east edge. The
+abstract LEF describes the notched outline.
 
 Along the north and south edges the block keeps its metal 1 um away from the edge, pins and supply straps aside,
 so the metal of two abutted copies stays at legal spacing across the seam.
@@ -144,8 +149,9 @@ so the metal of two abutted copies stays at legal spacing across the seam.
 ================ ==============================================================
 Layers           Use
 ================ ==============================================================
-Metal1 to Metal5 signals of the block
-Metal5           block power grid (east to west)
+Metal1           standard-cell rails and cell pins
+Metal2 to Metal5 signals of the block
+Metal5           block power grid over the SRAMs (east to west)
 TopMetal1        block power grid and supply pins (north to south)
 TopMetal2        chip only, and the only layer the chip may use over the block
 ================ ==============================================================

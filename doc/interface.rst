@@ -11,11 +11,12 @@ The functions behind the ports are given in the Alchiba-FDE specification.
 Ports
 =====
 
-The module is ``fde #(parameter LANES = 4)``, and its header lists the ports in the order of the table. North and
-south pins are on Metal2 or Metal4, and each north pin has its south partner at the same x offset and on the same
-layer. West pins are on Metal3 or Metal5. The budgets are the external delays in the ``func`` mode, counted from
-the mean clock arrival at the port registers (minimum and maximum, in ns). In the ``shift`` mode every pin has a
-budget of 0 to 10 ns for inputs and -0.1 to 10 ns for outputs.
+The module is ``fde #(parameter LANES = 3)``, and its header lists the ports in the order of the table. The block is
+built with ``LANES`` = 3, which word 1 of every tile-done record carries. North and south pins are on Metal2 or
+Metal4, and each north pin has its south partner at the same x offset and on the same layer. West pins are on Metal3
+or Metal5. The budgets are the external delays in the ``func`` mode, counted from the mean clock arrival at the port
+registers (minimum and maximum, in ns). In the ``shift`` mode every pin has a budget of 0 to 10 ns for inputs and -0.1
+to 10 ns for outputs.
 
 ================= === ==== ===== ============= ====================================================
 Port              Dir Bits Edge  Budget (ns)   Use
@@ -122,15 +123,16 @@ equal to ``copy_id``          yes         no
 another copy                  no          yes
 ============================= =========== ===========
 
-Body and tail beats follow the decision of their header. After reset, body and tail beats that arrive before the
-first header are neither claimed nor forwarded, and they only free their entry.
+Body and tail beats follow the decision of their header. A tail or single beat closes the packet. Body and tail
+beats that arrive after reset before the first header, or after a tail or single beat without a new header, are
+neither claimed nor forwarded, and they only free their entry.
 
-A copy is idle from reset, or from queuing a tile-done record, until it takes a start command. It is busy from a
-start taken until its tile-done record is queued, and in BIST as given in section BIST. A claimed packet is taken
-only when the copy is idle and not in BIST, decided at the header. A taken tile or model write writes each body
-beat as the beat leaves the buffer. A claimed packet that is not taken is dropped. None of its beats act locally,
-it is counted once, and forwarding is not affected. A claimed packet with a reserved command, or a model write to
-a reserved store, is dropped and counted in the same way.
+A copy is idle from reset, or from one cycle after it has queued a tile-done record, until it takes a start command.
+It is busy from a start taken until one cycle after its tile-done record is queued, and in BIST as given in section
+BIST. A claimed packet is taken only when the copy is idle and not in BIST, decided at the header. A taken tile or
+model write writes each body beat as the beat leaves the buffer. A claimed packet that is not taken is dropped. None
+of its beats act locally, it is counted once, and forwarding is not affected. A claimed packet with a reserved
+command, or a model write to a reserved store, is dropped and counted in the same way.
 
 A beat leaves the buffer as soon as it is at the head and either is not forwarded or the south output takes it in
 that cycle.
@@ -148,10 +150,12 @@ Bit   Cause
 2     reserved command or store
 ===== ========================
 
-Whenever the count is non-zero and the record unit has room, one error record with the count and the causes is
-queued, and the count restarts with the drops that arrive after that cycle. A drop in the cycle in which a record
-is queued goes into the next record. A reserved command that a busy copy or a copy in BIST claims is counted
-once, and which of the applicable cause bits it sets is left to the implementation.
+Whenever the count is non-zero, the record unit has room and no face or tile-done record is offered to it in
+that cycle, one error record with the count and the causes is queued. The count restarts with the drops that
+arrive after that cycle, so a drop in the cycle in which a record is queued goes into the next record. A drop with
+more than one cause is counted once and sets every cause bit that applies (a reserved command claimed in BIST
+sets bits 1 and 2). Reset clears the count and the causes, so drops not yet reported in an error record are
+lost.
 
 Up-link words
 -------------
@@ -164,10 +168,11 @@ Bits     Field
 26:0     payload
 ======== ==============================
 
-A record is eight words with indices 0 to 7 in order. Passed words from ``ul_in`` have strict priority at
-``ul_out``, and a local word goes out only in a cycle in which no passed word is ready to go. A copy sends all
-eight words of one record before any word of its next record, while words of different copies may interleave. The
-chip reassembles each copy's records by source copy and word index.
+A record is eight words with indices 0 to 7 in order. Passed words from ``ul_in`` have strict priority at ``ul_out``,
+and a local word goes out only in a cycle in which no passed word is ready to go. The record queue holds two records.
+The record at its head leaves one word a cycle through the output register, and its slot frees when word 7 enters that
+register. A copy sends all eight words of one record before any word of its next record, while words of different
+copies may interleave. The chip reassembles each copy's records by source copy and word index.
 
 
 Records
@@ -271,7 +276,9 @@ internal reset low                           cycles after 11 to 18
 internal reset ends (R)                      19
 ``rst_n_out`` low                            cycles after 13 to 20
 sender counts credits                        sampled from 20
-receiver's initial credits high              cycles after 22 to 29
+down-link receiver's initial credits         cycles after 22 to 29
+copy below leaves reset                      30
+up-link receiver's initial credits           cycles after 33 to 40
 ============================================ ========================================
 
 Beats sampled on ``dl_in`` or ``ul_in`` from edge L-1 on, and everything in the buffers and the record queue, may
@@ -285,8 +292,11 @@ BIST
 ======================= ================================================================================
 Pin                     Behaviour
 ======================= ================================================================================
-``bist_en``             A level. A rise, or a high level at reset release, requests BIST.
-``bist_done``           Rises when the march ends and stays high until ``bist_en`` falls.
+``bist_en``             A level, captured at every edge. A rise, or a high level at reset release,
+                        requests BIST.
+``bist_done``           Rises when the march ends, 5,124 cycles after BIST takes effect, and stays
+                        high until ``bist_en`` falls. With ``bist_en`` first sampled low at edge k it
+                        is low from edge k+1.
 ``bist_fail[7:0]``      Sticky fail bits, cleared at BIST start and at reset, held until the next BIST
                         start.
 ======================= ================================================================================
@@ -301,11 +311,16 @@ Bit   SRAM
 ===== =====================================
 
 A BIST request takes effect once the copy is idle. A busy copy finishes its tile first, and the request takes
-effect after the tile-done record is queued. From the cycle in which BIST takes effect the copy is in BIST, until
-``bist_en`` falls. At that start the fail bits are cleared and every track is invalidated. While the copy is in
-BIST the links keep passing traffic, and every claimed packet is dropped and counted with cause 1. The march
-destroys the contents of every SRAM, so the model and the tile must be loaded again after BIST. When ``bist_en``
-falls the copy leaves BIST and is idle.
+effect after the tile-done record is queued. A start command taken in the cycle in which a rising ``bist_en``
+would start BIST wins, and BIST waits for that tile. From the cycle in which BIST takes effect the copy is in
+BIST. At that start the fail bits are cleared and every track is invalidated, and a taken tile or model write that
+is still arriving writes nothing more. Its remaining beats are not counted as a drop. While the copy is in BIST
+the links keep passing traffic, and every claimed packet is dropped and counted with cause 1. The march destroys
+the contents of every SRAM, so the model and the tile must be loaded again after BIST.
+
+The copy stays in BIST until the SRAMs are back in functional mode. With ``bist_en`` first sampled low at edge k,
+the copy is idle again from edge k+3, so a header at the buffer head in the cycle after edge k+3 is the first one
+that can be taken.
 
 A fail bit is set when a read of the march on that SRAM returns data other than the background written. Lowering
 ``bist_en`` before ``bist_done`` ends BIST early, and the fail bits then say nothing about the words that were not
@@ -356,8 +371,11 @@ free.
      - Dropped and counted with cause 1.
    * - A drop in the cycle in which an error record is queued
      - Counted in the next error record.
-   * - An error record and face or tile-done records
-     - The position of the error record is free. The sum of the counts is exact.
+   * - A drop with several causes (a reserved command claimed while busy or in BIST)
+     - Counted once, with every cause bit that applies.
+   * - An error record and a face or tile-done record offered in the same cycle
+     - The face or tile-done record takes the queue. The error record waits for a cycle in which neither is
+       offered, so its position among the records is free. The sum of the counts is exact.
    * - Words of two copies on the up-link
      - They may interleave. Each copy's words stay in order, and its records do not interleave.
    * - A credit and a beat sent in the same cycle
@@ -365,9 +383,15 @@ free.
    * - A credit while the counter is 8
      - Ignored. This happens at the bottom copy, whose ``dl_out_credit`` is tied high.
    * - A reset while a packet or record is in flight
-     - Lost. Body beats that follow the reset without a header only free their entry.
+     - Lost, together with the drops that no error record has reported yet. Body beats that follow the reset
+       without a header only free their entry.
+   * - Body or tail beats after a tail or single beat, with no header between
+     - Neither claimed nor forwarded. They only free their entry.
    * - BIST taking effect while a taken tile or model write is still arriving
-     - The rest of the packet does not reach the SRAMs and is not counted as a drop. BIST destroys the
-       contents anyway.
+     - The rest of the packet does not reach the SRAMs, also after BIST has ended, and is not counted as a
+       drop. BIST destroys the contents anyway. A broadcast write still goes south.
+   * - A claimed packet after ``bist_en`` falls, while the SRAMs return to functional mode
+     - Dropped and counted with cause 1 if its header leaves the buffer before edge k+3, where ``bist_en`` is
+       first sampled low at edge k.
    * - A model write to the bitmap words while idle
      - Written. The next detection overwrites the bitmap, because stage 0 runs every window.

@@ -59,9 +59,10 @@ Run on a case folder, the model checks the folder's files against itself:
 
    python3 model/fde_model.py tests/cases/workload --records
 
-Where the interface leaves a choice open, the model takes the simplest one, and no case depends on it. A reserved
-command that a busy copy claims is counted with the busy cause only. Body beats that follow a tail or single beat
-without a new header act as the last header decided, so they are forwarded or written on at the next address.
+Where the interface leaves a choice open, the model takes the simplest one, and no case depends on it. A claimed
+packet that is dropped for more than one reason sets every matching cause bit, as the RTL does. Body beats that
+follow a tail or single beat without a new header are orphans, neither claimed nor forwarded, like the beats
+before the first header after reset.
 
 Checks
 ------
@@ -215,7 +216,7 @@ tracks      2    3     6,281  142,572     frames 254, 255 and 1 of one tile, lev
 Note the following when the bench runs these cases.
 
 - The cases are made for different copies, so the bench must tie ``copy_id`` to ``info.hex`` word 0.
-- The tile-done records carry ``LANES`` = 4 in word 1. For another value, ``python3 model/gen_cases.py --lanes N
+- The tile-done records carry ``LANES`` = 3 in word 1, the value of the RTL. For another value, ``python3 model/gen_cases.py --lanes N
   --cases DIR`` writes a matching set.
 - The orphan beats of the broadcast case must not appear on ``dl_out``.
 - In the busy case the three packets for copy 1 follow an idle wait of 2,000 cycles after the start. The throughput

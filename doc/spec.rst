@@ -10,10 +10,12 @@ surviving windows into at most 16 faces, refines five landmarks on each face, ma
 16-entry track table and sends 32-bit records up the column. Traffic for the other copies passes through on both
 links in three cycles.
 
-The block runs on one clock, ``clk``, at 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C). It holds about
-30,000 standard cells (estimate) and eight SRAM macros of the IHP SG13G2 kit. One macro must close on its own and
-abut its twin north to south with no logic between them. The pins, records and cycle-level rules are given in the
-Alchiba-FDE interface document, and the chip's side in the Alchiba-FDE integration notes.
+The block runs on one clock, ``clk``, at 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C). It holds eight SRAM
+macros of the IHP SG13G2 kit and, with three tree lanes, 46,029 standard cells (Layout runs, run 07), against the
+estimate of about 30,000 in the requirements. Section Detection schedule and throughput explains both the lane count
+and the size. One macro must close on its own and abut its twin north to south with no logic between them. The pins,
+records and cycle-level rules are given in the Alchiba-FDE interface document, and the chip's side in the Alchiba-FDE
+integration notes.
 
 
 Design
@@ -81,7 +83,7 @@ Unit                Instance                       Job                          
                                                                                                   node and leaf
                                                                                                   stores
 ``track_table``     ``u_track_table``              Up to 16 faces across frames                   1 x 64x64
-``record_out``      ``u_record_out``               Record queue of 32-bit words                   flops
+``record_out``      ``u_record_out``               Queue of two records, words to the up-link     flops
 ``ul_link``         ``u_ul_link``                  South input register, 8-entry receive buffer,  none
                                                    merge of passed and local words, north output
                                                    register
@@ -98,6 +100,23 @@ c+2.
 
 The block contains no synchronizer, because every pin is synchronous to ``clk``.
 
+Links
+-----
+
+Both links have the same structure: an input register at the pin edge, an 8-entry receive buffer in the middle of
+the block and an output register at the far edge. The oldest entry of the buffer sits in a head register and
+leaves in the cycle in which it arrives there, so a beat sampled at edge n is driven on the far side from edge n+2
+whenever the next copy has credit. The credit inputs are registered like every other input pin, so a credit
+sampled at edge k reaches the sender's counter at edge k+1, and a beat that waited for it is driven from edge
+k+2.
+
+The buffer releases one beat a cycle, in arrival order. A beat that is only for this copy leaves the head in the
+cycle in which it gets there, whatever the south credit. After a wait for credit it still takes its own cycle at
+the head, and the forwarded beats behind it leave one cycle later. The local side never holds the buffer. On the
+up-link the words of the copies below have strict priority at the output register, and the copy's own words go
+out only in cycles in which the buffer is empty. The cycle-level rules are in the Alchiba-FDE interface document,
+section Links.
+
 Pixel access
 ------------
 
@@ -106,11 +125,13 @@ bank arbiter, which grants each bank one word per cycle in the same cycle as the
 granted word shares the grant, so neighbouring windows that read the same word are served together. The
 crossbar then selects each requester's byte from the four capture registers.
 
-Requests that lose are replayed. The arbiter orders all requests by age, across all lanes and all banks, and each
-bank grants the oldest request that targets it. A lane keeps a pixel that it has won until the partner pixel of
-the same evaluation arrives. A global order is needed because a rotating pointer per bank can livelock two lanes
-that each need one word in bank 0 and one in bank 1. The landmark unit has the lowest priority, and in practice
-it never meets a lane because it runs only after detection.
+Requests that lose are replayed. Each bank grants the word of its highest-ranked request. The replay entries of
+all lanes rank first, oldest first across all lanes and banks, and the new requests of the lanes follow in a lane
+order that rotates every cycle. An age matrix over all replay entries keeps the order, so the oldest waiting
+evaluation wins every bank that it asks for. A lane keeps a pixel that it has won until the partner pixel of the
+same evaluation arrives. A global order is needed because a rotating pointer per bank can livelock two lanes that
+each need one word in bank 0 and one in bank 1. The landmark unit is served only in cycles without lane requests,
+and in practice it never meets a lane because it runs only after detection.
 
 
 Detection schedule and throughput
@@ -142,19 +163,54 @@ change from one tree to the next.
 Bank load
 ---------
 
-At four lanes and 0.4 evaluations per lane per cycle, the lanes make 4 x 0.4 x 2 = 3.2 word requests per cycle
-against four banks, so the banks are about 80% busy before sharing. Sharing is high near the root of a tree,
-where neighbouring windows read neighbouring pixels, and low near the leaves.
+At three lanes and 0.4 evaluations per lane per cycle, the lanes make 3 x 0.4 x 2 = 2.4 word requests per cycle
+against four banks, and at the measured 0.62 they make 3.7. Sharing is high near the root of a tree, where
+neighbouring windows read neighbouring pixels, and low near the leaves. At three lanes the throughput model finds
+that 24% of the served requests ride on a word that another request won, and the banks grant 2.8 words a cycle
+(Throughput model of the replay scheme).
 
 A lane that stalls on every lost pixel reaches only about 0.37 (the stepped estimate of finding R6 in the
 Alchiba-FDE design review). A lane therefore goes on starting evaluations for its other windows while at most
 two of its evaluations wait for replay. With two evaluations waiting it starts no new one until one of them
 completes.
 
-With five lanes the same rate needs 5 x 0.4 x 2 = 4.0 words per cycle, which is all that four banks give before
-sharing, so ``LANES`` above 4 is expected to miss the target. ``LANES`` is set after the first synthesis to the
-value that comes nearest 30,000 cells, among the values (3 to 6) at which the throughput model and the bench both
-give at least 0.4.
+Choice of LANES
+---------------
+
+The requirements accept 3 to 6 lanes after a trial synthesis. ``LANES`` is set after the first synthesis to the
+value nearest 30,000 cells at which the throughput model and the bench both give at least 0.4. We synthesized the full
+design for each value at 8.70 ns at the slow corner, with an estimate of the layout's wires and clock tree, and
+measured the same RTL with the workload run of the bench. The model figures come from the Throughput model of
+the replay scheme.
+
+===== ======== ============== ============== ============
+LANES Cells    Model, two     Model, lane    Bench on the
+               replay entries that stalls    trial RTL
+===== ======== ============== ============== ============
+3     45,176   0.617          0.438          0.624
+4     53,000   0.531          0.364          0.517
+5     61,315   0.464          0.313          0.434
+6     69,440   0.416          0.278          0.375
+===== ======== ============== ============== ============
+
+The plan expected every value above 4 to miss 0.4, because five lanes ask for 5 x 0.4 x 2 = 4.0 words a cycle,
+which is all that four banks give before sharing. On the workload's real addresses, though, 31 to 39% of the
+served requests at four to six lanes share a word that another request won, so the model passes at every value,
+six lanes narrowly. The bench on the trial RTL agrees up to five lanes and misses at six. Three lanes come nearest
+30,000 cells and pass both, so ``LANES`` is 3. The sign-off run of the bench on the commit that set ``LANES`` to 3
+prints ``FIGURE evals_per_lane_cycle 0.6247``.
+
+Size
+----
+
+At ``LANES`` = 3 the design is about 1.5 times the estimate of 30,000 cells. The synthesis of the layout flow
+gives 46,029 cells, 8,344 of them registers (Layout runs, run 07), under the ceiling of 60,000. Nothing was added
+to the design or left out of it to move the count. Most of the excess is multiplexing that the structure of the
+plan asks for. Every lane reads any node or leaf of either node file buffer through its own read port, and every
+requester of the crossbar picks its byte from the four 64-bit capture registers of the banks. In the trial
+synthesis the node file took 6,187 cells at three lanes and 7,568 at four, and the pixel crossbar 5,833 and 7,488,
+against about 3,600 for a lane itself. All three grow with ``LANES``, and each further lane added about 8,000
+cells.
 
 Stage-major schedule
 --------------------
@@ -174,19 +230,20 @@ The double-buffered node file lets the windows of one wave move on to the next t
 serves windows on the current tree. It also lets the next wave start the first tree of the stage while the last
 wave drains. Loading a tree takes 15 node-store words and 4 leaf-store words.
 
-As an example at four lanes, one stage-0 tree costs 11,881 x 4 = 47,524 evaluations, about 29,700 cycles at 1.6
-evaluations per cycle. A wave of 32 windows passes one tree in 32 x 4 / 1.6 = 80 cycles, which is well above the
-19 reads of the next tree's load.
+As an example at three lanes, one stage-0 tree costs 11,881 x 4 = 47,524 evaluations, about 25,400 cycles at the
+measured 3 x 0.62 = 1.87 evaluations per cycle. A wave of 24 windows passes one tree in 24 x 4 / 1.87 = 51 cycles,
+which is well above the 19 reads of the next tree's load.
 
 Bitmap order between stages
 ---------------------------
 
-Stage s+1 reads a bitmap word only after every stage-s window of that word has written its pass bit. Because the
-stage-s walk takes windows in index order, it is enough to keep the lowest word that still has a stage-s window
-in flight, and the walk of stage s+1 stalls before it.
+Stage s+1 may read a bitmap word only after every stage-s window of that word has written its pass bit. The
+sequencer keeps this rule with a barrier. Stage s+1 starts only when the walk of stage s has ended, every lane is
+idle and the last pass bit is written. Stalling stage s+1 before the lowest word that still has a stage-s window
+in flight would be enough, but the barrier is simpler and costs only the drain of the last wave of each stage.
 
-Without this rule a window can come back to life. Take four lanes and a word whose bits 0 to 54 are set after stage
-s-1. In stage s, wave A takes the first 32 windows of the word, and wave B takes the other 23 with 9 more from the
+Without this rule a window can come back to life. Take three lanes and a word whose bits 0 to 40 are set after stage
+s-1. In stage s, wave A takes the first 24 windows of the word, and wave B takes the other 17 with 7 more from the
 next word. If stage s+1 read the word after wave A had written but before wave B had, it would still see B's windows
 as survivors, run them, and write a 1 for any of them that passes stage s+1, even where wave B had rejected it.
 
@@ -194,7 +251,8 @@ Refinement and the throughput figure
 ------------------------------------
 
 Refinement starts after the last stage of the tile and runs inside the measured time. The five landmark trees of
-one round are independent, so the landmark unit can keep five evaluations in flight.
+one round are independent, so the landmark unit interleaves the five walks over its node, leaf and pixel ports,
+and each walk's read latency is covered by the others. Each walk takes about 31 cycles for one tree.
 
 The throughput figure is the number of detector node evaluations divided by ``LANES`` and by the cycles of the
 run. A tile's cycles are counted from the cycle in which its start header is sent on ``dl_in`` to the cycle in
@@ -273,11 +331,27 @@ to 8, both signed Q3.4. Words 192 to 511 are unused.
 Track table
 -----------
 
-The track table macro holds 16 entries of four words each. An entry keeps the level, the centre, the five
-landmarks, the last frame and the hit count. The word layout is internal to ``track_table``. The valid bits are
+The track table macro holds 16 entries of four words each, entry e in words 4e to 4e + 3, and uses the first
+three words of each entry.
+
+===== ======== =================================================
+Word  Bits     Contents
+===== ======== =================================================
+0     2:0      level
+0     13:3     centre x
+0     24:14    centre y
+0     32:25    last frame
+0     40:33    hits
+1     59:0     landmark x, landmark k in bits 12k+11 to 12k
+2     59:0     landmark y, landmark k in bits 12k+11 to 12k
+3              unused
+===== ======== =================================================
+
+No record reports the stored landmarks, so words 1 and 2 are written but never read back. The valid bits are
 registers, because reset and BIST start must clear all of them at once.
 
-A model outside the ranges above (for example S = 0, or a stage whose trees run past tree 47) is not supported.
+A model outside the ranges above is not supported. Examples are S = 0, a stage with 0 trees and a stage whose
+trees run past tree 47.
 
 
 Functions
@@ -380,8 +454,14 @@ Packets that a busy copy or a copy in BIST claims are dropped and counted, and s
 reserved command. The count is a 16-bit saturating register with three cause bits, held outside the record queue,
 so a drop never needs room in the queue. Whenever the count is non-zero and the record unit has room, one error
 record carrying the count and the causes is queued, and the count restarts with the drops that arrive after that
-cycle. Several drops can therefore share one record,
-and the sum of the counts over the error records equals the number of drops (as long as no count saturates).
+cycle. Several drops can therefore share one record, and the sum of the counts over the error records equals the
+number of drops (as long as no count saturates). A drop with more than one cause sets every cause bit that
+applies.
+
+The record unit queues two records. A face or tile-done record takes a free slot first, and an error record takes
+one only in a cycle in which neither is offered. The record at the head leaves one word a cycle through the output
+register, and its slot frees when word 7 enters that register. The copy becomes idle one cycle after its
+tile-done record is queued.
 
 
 Reset, BIST, scan and clock gating
@@ -400,34 +480,40 @@ after the neighbour's reset, and then a sender holds more credits than the recei
 in reset it accepts nothing, returns no credit, ignores credits and drives valid low. A receiver returns its first
 credits four cycles after its sender's reset ends. On the down-link the sender is the copy above, which left reset
 before this copy or with it, so the first credits come four cycles after this copy's reset ends. On the up-link
-the sender is the copy below, which leaves reset 11 cycles after this copy (two cycles of ``rst_n_out`` and its
-own capture and stretch), so the up-link receiver waits 15 cycles. A receiver that waited only for its own reset
-would hand its 8 credits to a copy below that still ignores them, and the up-link would stay empty forever.
+the sender is the copy below, which leaves reset 11 cycles after this copy (two registers of ``rst_n_out`` and its
+own capture and stretch). With this copy's reset ending at edge R, the down-link receiver returns its first credit
+in the cycle after edge R+3 and the up-link receiver in the cycle after edge R+14. A receiver that waited only for
+its own reset would hand its 8 credits to a copy below that still ignores them, and the up-link would stay empty
+forever (finding D1 in the Alchiba-FDE design review).
 
-Reset returns every unit to idle. Credit counters are 0, buffers and the record queue are empty, the drop count is
-0, all tracks are invalid and ``bist_fail`` is cleared. Packets and records in flight when reset is asserted are
-lost. The SRAMs keep their contents, but a tile or model write that the reset cuts leaves its store partly
-written, so it must be sent again.
+Reset returns every unit to idle. Credit counters are 0, buffers and the record queue are empty, the drop count and
+its causes are 0 (drops not yet reported in an error record are lost), all tracks are invalid and ``bist_fail`` is
+cleared. Packets and records in flight when reset is asserted are lost. The SRAMs keep their contents, but a tile or
+model write that the reset cuts leaves its store partly written, so it must be sent again.
 
 The block has one clock and one reset, so a reset always covers the whole copy. The scaler's down-link sender and
 the chip's up-link receiver at the top of the column must be reset with the top copy, stretch the reset in the
 same way and return their first credits four cycles after their reset ends (see the Alchiba-FDE integration
-notes).
+notes). The chip's up-link receiver therefore keeps R+3, because its sender is the top copy, which shares its
+reset.
 
 BIST
 ----
 
-``mbist`` runs a March C- on all eight SRAMs in parallel through their BIST ports:
-up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with solid backgrounds. The 64x64 macro runs
-the same sequence over its 64 words. The march has 10 operations per word, so it takes at least 5,120 operations
-on the 512-word macros, about 45 us at one operation a cycle (estimate).
+``mbist`` runs a March C- on all eight SRAMs in parallel through their BIST ports: up(w0), up(r0, w1), up(r1, w0),
+down(r0, w1), down(r1, w0), up(r0), with solid backgrounds. The 64x64 macro runs the same sequence over its 64 words.
+The march has 10 operations per word at one operation a cycle, and ``bist_done`` rises 5,124 cycles after BIST starts,
+5,120 of them for the operations on the 512-word macros. That is 44.6 us at 8.70 ns.
 
-``bist_en`` is a level. A rising ``bist_en``, or ``bist_en`` high at reset release, takes effect only once the
-copy is idle, and the copy is in BIST from then until ``bist_en`` falls. Every A_MEN and A_BIST_MEN is low for at
-least one cycle on each side of a change of A_BIST_EN, as the SRAM datasheet requires. The links keep passing
+``bist_en`` is a level. A rising ``bist_en``, or ``bist_en`` high at reset release, takes effect only once the copy is
+idle. The copy is in BIST from then until the SRAMs are back in functional mode, about three cycles after the falling
+``bist_en`` has been captured, and ``bist_done`` falls one cycle after that capture. A start command taken in the same
+cycle as a rising ``bist_en`` wins, and BIST waits for its tile. When BIST starts while a taken tile or model write is
+still arriving, the rest of that packet writes nothing and is not counted as a drop. Every A_MEN and A_BIST_MEN is low
+for at least one cycle on each side of a change of A_BIST_EN, as the SRAM datasheet requires. The links keep passing
 traffic during BIST, and claimed packets are dropped and counted. BIST destroys the contents of every SRAM and
-invalidates every track, so the model and the tile must be loaded again. The pin-level behaviour is in the
-Alchiba-FDE interface document, section BIST.
+invalidates every track, so the model and the tile must be loaded again. The pin-level behaviour is in the Alchiba-FDE
+interface document, section BIST.
 
 Scan
 ----
@@ -480,10 +566,11 @@ Outline
 
 The die is a rectangle with a notch cut from the middle of its east edge, 400 um deep and 480 um tall, where the
 scaler's line buffer steps in. The notch gets no rows, wires, straps or fill. The width follows from the macro
-columns, their halos and the channels. The height follows from the area at 53% utilization of standard cells
-plus macros over the core without the notch. Both are fixed at RTL freeze from the synthesized cell area, and the
-figures below use the plan's estimate of 0.63 mm2 of cells. Coordinates are die coordinates in um, with the
-origin at the south-west corner.
+columns, their halos and the channels. The height follows from the area, so that standard cells plus macros take
+53% of the core without its notch. The floorplan script derives both from the synthesized netlist and prints them.
+The figures below are those of run 07 (Layout runs), with the cell area that the synthesis of the layout flow
+reports before the scan swap. They change with the RTL until it is frozen, and the outline is fixed then.
+Coordinates are die coordinates in um, with the origin at the south-west corner.
 
 ======================================= ================================================ ==================
 Item                                    Arithmetic                                       Result
@@ -491,25 +578,27 @@ Item                                    Arithmetic                              
 512x64 macro                            kit abstract                                     784.48 x 191.34 um
 64x64 macro                             kit abstract                                     784.48 x 64.36 um
 SRAM area                               7 x 784.48 x 191.34 + 784.48 x 64.36             1.1012 mm2
+cell area                               synthesis of run 07, before the scan swap        0.7620 mm2
 core width                              110 link channel + 10 halo + 784.48 + 200        1,898.96 um
                                         centre channel + 784.48 + 10 halo
 core width on the site grid             3,957 sites of 0.48 um                           1,899.36 um
 notch allowance in the core             (400 + 1.92) x (480 + 2 x 3.78)                  0.1960 mm2
-core height                             ((0.63 + 1.1012) / 0.53 + 0.1960) / 1.89936      1,825.74 um
-                                        = 1,822.9 um, rounded up to 483 rows of 3.78 um
+core height                             ((0.7620 + 1.1012) / 0.53 + 0.1960) / 1.89936    1,954.26 um
+                                        = 1,954.1 um, rounded up to 517 rows of 3.78 um
 die                                     core plus 1.92 um east and west and 3.78 um      1,903.20 x
-                                        north and south                                  1,833.30 um
-notch                                   x from 1,903.20 - 400, y from 1,833.30 / 2 - 240 x 1,503.20 to
+                                        north and south                                  1,961.82 um
+notch                                   x from 1,903.20 - 400, y from 1,961.82 / 2 - 240 x 1,503.20 to
                                                                                          1,903.20,
-                                                                                         y 676.65 to
-                                                                                         1,156.65
-core notch on the site and row grid     x from 1,500.96, y 672.84 to 1,160.46            400.32 x 487.62 um
-utilization                             1.7312 / (1.89936 x 1.82574 - 0.40032 x 0.48762) 52.9%
+                                                                                         y 740.91 to
+                                                                                         1,220.91
+core notch on the site and row grid     x from 1,500.96, y 737.10 to 1,224.72            400.32 x 487.62 um
+utilization                             1.8633 / (1.89936 x 1.95426 - 0.40032 x 0.48762) 0.530
 ======================================= ================================================ ==================
 
-The utilization lands just under 53% because the height is rounded up to whole rows. The cells then fill about
-29% of the core area left beside the macros (0.63 of 2.1713 mm2), before halos, which leaves room for the hold
-cells and the buffers of the long link and crossbar wires.
+The cells fill 31.5% of the core area left beside the macros (0.7620 of 2.4154 mm2), before halos, which leaves
+room for the hold cells and the buffers of the long link and crossbar wires. After the scan swap and repair,
+cells and macros take 0.55 of the core (run 07). With the plan's estimate of 0.63 mm2 of cells the same rule gave
+a die 1,833.30 um tall, so the larger design costs about 130 um of height.
 
 Macros
 ------
@@ -521,8 +610,8 @@ high, and every macro has a halo of 10 um, which lies inside the channels. The w
 === ============== ============= ============= ========== ================== =======================
 Row West column    East column   Orientation   Lower y    Pins face          Capture registers
 === ============== ============= ============= ========== ================== =======================
-0   node store 0   node store 1  MX            1,576.26   north channel      node store, loader
-1   tile bank 0    tile bank 1   R0            1,364.58   central band       tile banks
+0   node store 0   node store 1  MX            1,704.78   north channel      node store, loader
+1   tile bank 0    tile bank 1   R0            1,493.10   central band       tile banks
 2   tile bank 2    tile bank 3   MX            275.94     central band       tile banks
 3   leaf store     track table   R0            64.26      south channel      leaf store, track table
 === ============== ============= ============= ========== ================== =======================
@@ -532,7 +621,7 @@ and 3, stand back to back, 20.34 um apart on the row grid. The instances are ``u
 ``u_tile_store.u_bankK.u_macro``, ``u_leaf_store.u_macro.u_macro`` and ``u_track_table.u_macro.u_macro``. The
 track table macro is 64.36 um tall, so the space above it in the east column of row 3 holds standard cells.
 
-The vertical sizes add up as follows. The edge channels are 60 um, rounded up to whole rows.
+The vertical sizes add up as follows. The edge channels are 60 um, rounded to whole rows.
 
 =========================== ===================== ============================
 Region                      y                     Height (um)
@@ -540,22 +629,43 @@ Region                      y                     Height (um)
 core margin                 0 to 3.78             3.78
 south channel               3.78 to 64.26         60.48 (16 rows)
 rows 3 and 2                64.26 to 467.28       2 x 191.34 + 20.34
-central band                467.28 to 1,364.58    897.30
-rows 1 and 0                1,364.58 to 1,767.60  2 x 191.34 + 20.34
-north channel               1,767.60 to 1,829.52  61.92
-core margin                 1,829.52 to 1,833.30  3.78
+central band                467.28 to 1,493.10    1,025.82
+rows 1 and 0                1,493.10 to 1,896.12  2 x 191.34 + 20.34
+north channel               1,896.12 to 1,958.04  61.92
+core margin                 1,958.04 to 1,961.82  3.78
 =========================== ===================== ============================
 
 The central band holds the lanes and the node file at its centre, the arbiter between them and the bank pins, the
-crossbar, the sequencer, the landmark unit and the record logic. The notch bites only into the east end of the
-band, about 208 um from the macros above and below it, away from the links and the lanes. Capture registers for
-every SRAM sit along its pin edge, because the 512x64 read leaves only about 1.3 ns of the period for wire and
-skew.
+crossbar, the sequencer, the landmark unit and the record logic. The plan expected a band of about 890 um, and the
+larger design makes it 1,026 um. The notch bites only into the east end of the band, about 270 um from the macros
+above and below it, away from the links and the lanes.
 
 The link channel, 110 um wide, runs the full height along the west edge beside the west column. The down-link and
 up-link registers sit at its north and south ends, and the buffers and the decoder sit at the west end of the
 band. Model writes to the node and leaf stores run along it to the north and south channels, and BIST data is
 generated beside each macro.
+
+Capture strips
+--------------
+
+The 512x64 read leaves only about 1.3 ns of the period for wire and skew (section Timing budget), so the read
+capture registers must sit at the macro pins. Each SRAM wrapper's registers (the read capture and the BIST
+compare, 68 in a 512x64 wrapper and 45 in the 64x64 one) are held in a strip 30.24 um deep along the macro's pin
+edge, just beyond the halo. The strip faces the central band for the tile banks and the north or south channel
+for the other four macros. The wrappers' gates are left free and follow by wire length. Without the strips the
+placer pulled these registers toward the logic that reads them, hundreds of microns from the macro.
+
+==== ============================== =============== ==================
+Run  Capture registers              Cells           Placed WNS (ns)
+==== ============================== =============== ==================
+02   free                           54,172          -2.316
+03   in strips                      54,172          -0.272
+05   in strips, setup repair        54,172          +0.168
+07   in strips, the flow as it is   46,029          +0.160
+==== ============================== =============== ==================
+
+All four runs are recorded in Layout runs, at the slow corner with an ideal clock. Runs 02 to 05 used a netlist
+of an earlier RTL at four lanes.
 
 Centre channel
 --------------
@@ -577,6 +687,11 @@ total                                               278
 Without its two 10 um halos the channel is 180 um wide, which is 180 / 0.48 = 375 tracks on each of Metal2 and
 Metal4, or 750 in all. The buses take 37% of them and leave the rest for the supply vias and local wiring. The
 80 um channel of the first plan gave only about 166 tracks (finding R11 in the Alchiba-FDE design review).
+
+The global route of run 07 on Metal2 to Metal5 has no overflow and uses 18.5% of the tracks (Layout runs). The
+tightest spot of the earlier runs is the north mouth of the channel beside node store 0, where the node store's
+read data turns into the channel, at 127% of what detailed routing can fill in run 05. It is the first place to
+look once the block is routed, and no detailed route has been made yet.
 
 Pins
 ----
@@ -607,10 +722,11 @@ Power
 
 The supply pins of the block are TopMetal1 straps that run north to south over the whole die at one pitch, so
 that abutted copies join. Over the notch the straps stop at its north and south edges, and each piece still
-reaches its own die edge. The standard-cell rails on Metal1 join the TopMetal1 straps through via stacks where
-they cross. Metal5 runs parallel to the rails, so Metal5 straps are laid over the SRAMs only, east to west. They
-cross every Metal4 supply stripe of the macros (VDD!, VDDARRAY! and VSS!) and connect up to TopMetal1. Signals
-use Metal1 to Metal5, and TopMetal2 is left to the chip.
+reaches its own die edge. Metal5 runs parallel to the Metal1 rails of the standard cells, and the grid builder
+cannot tie straps to rails of the same direction. The rails therefore join the TopMetal1 straps directly, through
+via stacks where they cross, and Metal5 straps are laid over the SRAMs only, east to west. They cross every
+Metal4 supply stripe of the macros (VDD!, VDDARRAY! and VSS!) and connect up to TopMetal1. Signals are routed on
+Metal2 to Metal5 (Metal1 holds the rails and the cell pins), and TopMetal2 is left to the chip.
 
 ================= ============== ======== ========================================================
 Layer             Direction      Width    Pitch
@@ -622,19 +738,21 @@ TopMetal1 straps  north to south 3.6 um   75.6 um per net, VDD and VSS half a pi
                                           each over the 1,903.20 um die
 ================= ============== ======== ========================================================
 
-Static drop is at most 3% per rail, split between the block and the chip because their drops add. The block
-takes 2% from the feed points to any cell or macro pin, and the chip takes 1% from its supply to the feed points.
-The feed points are the crossings of the block's TopMetal1 straps with the chip's TopMetal2 straps, assumed east
-to west with a strap of each rail every 200 um, VDD at y = 100 + 200k and VSS at y = 200 + 200k (k = 0 to 8).
-The block's IR run feeds each rail only at these points and not over whole straps. The sign-off configuration
-tightens the locked limit of 3% to the block's share of 2%.
+Static drop is at most 3% per rail, split between the block and the chip because their drops add. The block takes 2%
+from the feed points to any cell or macro pin, and the chip takes 1% from its supply to the feed points. The feed
+points are the crossings of the block's TopMetal1 straps with the chip's TopMetal2 straps, assumed east to west with a
+strap of each rail every 200 um, VDD at y = 100 + 200k and VSS at y = 200 + 200k (k = 0 to 8). The block's IR run
+feeds each rail only at these points and not over whole straps, and it must meet the block's share of 2% against the
+locked limit of 3%. No IR run has been made yet.
 
 
 Timing budget
 =============
 
 All figures are for the slow corner unless a row says otherwise. They come from the kit's Liberty tables and the
-plan, and they are estimates until the placed and routed runs replace them.
+plan, and they are estimates until the routed runs replace them. Run 07 (Layout runs), placed with an ideal clock,
+meets setup by 0.160 ns, and its worst hold of -0.488 ns, all on SRAM data inputs, is left to the hold repair
+after the clock tree. No clock tree, route or fast-corner run has been made yet.
 
 ================================== ==============================================================================
 Path                               Budget
@@ -642,11 +760,12 @@ Path                               Budget
 SRAM clock to captured read data   6.52 ns at 0.3 ns clock slew and up to 10 fF (slow table), 6.85 ns with the
                                    5% derate. With 0.26 ns uncertainty and about 0.28 ns scan-flop setup,
                                    8.70 - 6.85 - 0.26 - 0.28 = 1.31 ns remain for wire and skew, so the capture
-                                   flop sits at the pin.
+                                   flop sits at the pin. Placed, the read data arrives 6.76 to 6.81 ns after the
+                                   clock edge (runs 02 and 03).
 Lane request to SRAM address       Arbitration in the request cycle. The address setup of -0.74 ns leaves room.
 Capture register to lane           One cycle for the crossbar. The farthest bank pin (x = 121.92, y = 467.28)
-                                   lies 884 + 449 = 1,333 um from the lanes at the band centre, about 1.35 mm of
-                                   wire.
+                                   lies 884 + 513 = 1,397 um from the lanes at the band centre (y = 980 in run
+                                   07), about 1.4 mm of wire.
 NPD test                           Products in one stage, compare and child select in the next.
 Down-link ports                    3.5 ns outside for inputs and outputs, so 8.70 - 3.5 - 0.26 = 4.94 ns inside.
 Up-link ports                      3.1 ns outside, 5.34 ns inside.
@@ -660,7 +779,7 @@ SRAM input hold                    0.85 ns (address) to 1.05 ns (data and mask) 
                                    cells, repaired at both corners, about 1,200 cells at the pin edges with the
                                    masks tied (plan estimate).
 Link hops                          North register to buffer to south register, each hop about half the die
-                                   height (917 um) in one cycle.
+                                   height (981 um in run 07) in one cycle.
 Shift mode                         Every pin 10 ns outside (minimum 0 and -0.1 ns) at 40 ns.
 ================================== ==============================================================================
 
@@ -675,32 +794,12 @@ and clock-to-output within 50 ps of the routed block's own timing.
 Verification
 ============
 
-The specification and the reference model come before the RTL. The model is bit-exact on records, and it writes
-the bench's vector files. The self-checking testbench is written from this specification by an engineer other
-than the RTL's author. It has at most twelve runs, which together must take under 40 s.
-
-============== ===================================================================================================
-Bench run      Sends and checks
-============== ===================================================================================================
-workload       The frame workload with refinement, bit-exact records, the throughput figure and the activity for
-               power
-passthrough    Traffic for other copies on both links while local records flow, three-cycle latency and credit
-               stress
-broadcast      The model loaded by broadcast, every beat checked on ``dl_out``
-busy           Tile writes, model writes, starts and other copies' packets during detection, drop counts exact
-reset          Reset pulses of one, two and eight cycles in mid-traffic, and an access in the first cycle after
-conflict       Bank conflict stress with common words and crossed banks
-bitmap         Survivors in both halves of a bitmap word and waves that span words
-bist           BIST started in mid-traffic with an injected SRAM fault, then reload and detection
-corners        Faces at the four tile corners, landmark saturation and read clamps
-faces          Clusters of survivors, more than 16 faces, tracks across frames, tiles and levels
-murphi         The counterexamples of the protocol models
-============== ===================================================================================================
-
-Two Murphi models check the protocols before their RTL, and the Alchiba-FDE protocol models document gives what
-they cover and leave out. ``models/link_credit.m`` checks the credit links of two copies across reset pulses of
-one, two and eight cycles at any point of traffic. ``models/bank_arbiter.m`` checks sharing and replay with two
-lanes whose two words fall in crossed banks. ``make model`` runs them outside CI.
+The specification and the reference model come before the RTL. The model is bit-exact on records, and it writes the
+bench's vector files. The self-checking testbench is written from this specification and the interface document by an
+engineer other than the RTL's author. It has at most twelve runs, which together must take under 40 s, and its
+workload run measures the throughput figure and gives the activity for power. Two Murphi models check the credit links
+and the bank arbiter. The runs, what each one checks and the results so far are in the Alchiba-FDE verification
+document.
 
 The project's own scripts cover what the sign-off command does not measure: a scan shift simulation through every
 chain, a four-state simulation in which no control output is unknown after reset, flat timing of two abutted

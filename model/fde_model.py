@@ -665,7 +665,7 @@ class Copy:
         if kind in (HEAD, SINGLE):
             self.header(kind, data)
             return
-        # after reset, forward and target stay clear until the first header, so orphans vanish
+        # after reset, and after a tail, forward and target stay clear until the next header, so orphans vanish
         if self.forward:
             self.forwarded.append((kind, data))
         if self.target == "tile":
@@ -677,6 +677,9 @@ class Copy:
         elif self.target == "leaf":
             self.leaf_store.write(self.address, data)
             self.address = (self.address + 1) % LEAF_WORDS
+        if kind == TAIL:
+            self.forward = False
+            self.target = None
 
     def header(self, kind, data):
         destination = data >> 62
@@ -685,12 +688,15 @@ class Copy:
         self.target = None
         if self.forward:
             self.forwarded.append((kind, data))
+        if kind == SINGLE:
+            self.forward = False
         if destination != self.copy_id and destination != 3:
             return
-        if self.busy:
-            self.drop(CAUSE_BUSY, data)
-        elif self.in_bist:
-            self.drop(CAUSE_BIST, data)
+        store = (data >> 10) & 3
+        unknown = command not in (COMMAND_TILE, COMMAND_MODEL, COMMAND_START) or (command == COMMAND_MODEL and store > 1)
+        causes = (CAUSE_BUSY if self.busy else 0) | (CAUSE_BIST if self.in_bist else 0) | (CAUSE_UNKNOWN if unknown else 0)
+        if self.busy or self.in_bist:
+            self.drop(causes, data)
         elif command == COMMAND_TILE:
             self.target = "tile"
             self.address = data & 0x7FF
