@@ -27,7 +27,7 @@ cases_check:
 
 # testbench, coverage and mutants on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/fde_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/fde_function
 
 # constraints and taps of the globally placed layout
 early: $(FDE_BUILD)/global.odb
