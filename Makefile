@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include models/models.mk
 include tools/equiv.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/fde.toml
 
