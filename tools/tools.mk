@@ -5,5 +5,6 @@ synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) >
 
 # One layout stage, flow/run.tcl with the FLOW_* variables before it: $(1) log and record, without suffix.
 # The record fails the run on a constraint that names nothing, and on the checks in tools/layout_checks.tcl.
-layout = FLOW_HOOK=tools/layout_checks.tcl laypnr -threads 8 --run-record $(1).run.json --no-guess \
+# tools/layout_options.tcl gives some steps the tool's own options.
+layout = FLOW_HOOK=tools/layout_checks.tcl FLOW_OPTIONS=tools/layout_options.tcl laypnr -threads 8 --run-record $(1).run.json --no-guess \
 	-exit flow/run.tcl > $(1).log 2>&1
