@@ -1,4 +1,4 @@
-# Layout of fde from synthesis to detailed placement, one database a stage under build/fde/.
+# Layout of fde from synthesis to the final GDS, one database a stage under build/fde/.
 # A stage runs again only when the content of its inputs changes: it keeps their sums in a .sum file,
 # which is rewritten only when a sum differs.
 
@@ -7,16 +7,30 @@ include tools/tools.mk
 FDE_BUILD := build/fde
 FDE_RTL ?= $(sort $(wildcard rtl/*.sv))
 FDE_CONSTRAINTS := constraints/fde_common.sdc constraints/fde_func.sdc constraints/fde_shift.sdc
-FDE_FLOW := flow/flow.mk flow/settings.tcl flow/setup.tcl flow/run.tcl tools/tools.mk tools/layout_checks.tcl
+FDE_FLOW := flow/flow.mk flow/settings.tcl flow/setup.tcl flow/run.tcl tools/tools.mk tools/layout_checks.tcl \
+	tools/layout_options.tcl
+FDE_FINAL := $(FDE_BUILD)/final
+FDE_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
+FDE_SIGNOFF_CONFIG ?= signoff/fde.toml
+# make targets of the project's own sign-off checks
+SIGNOFF_SCRIPTS ?=
 
-.PHONY: synth floorplan pdn global_place detail_place layout_picture check_floorplan check_floorplan_self_test FORCE
+.PHONY: synth floorplan pdn global_place detail_place clock_tree tree_repair global_route detail_route eco final \
+	layout_picture final_picture check_floorplan check_floorplan_self_test signoff FORCE
 
 synth: $(FDE_BUILD)/synth/fde.v
 floorplan: $(FDE_BUILD)/floorplan.odb
 pdn: $(FDE_BUILD)/pdn.odb
 global_place: $(FDE_BUILD)/global.odb
 detail_place: $(FDE_BUILD)/placed.odb
+clock_tree: $(FDE_BUILD)/tree.odb
+tree_repair: $(FDE_BUILD)/repaired.odb
+global_route: $(FDE_BUILD)/groute.odb
+detail_route: $(FDE_BUILD)/routed.odb
+eco: $(FDE_BUILD)/eco.odb
+final: $(FDE_FINAL)/fde.def $(FDE_FINAL)/fde.gds $(FDE_FINAL)/fde.v
 layout_picture: $(FDE_BUILD)/placed.png
+final_picture: $(FDE_FINAL)/fde.png
 
 # $(1): the files whose content the target's stage rests on
 define sums
@@ -25,13 +39,13 @@ define sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# $(1) stage, $(2) steps, $(3) input database or nothing, $(4) constraints. A stage that fails leaves
-# no database, so that the next make runs it again.
+# $(1) stage, $(2) steps, $(3) input database or nothing, $(4) constraints, $(5) steps on the written
+# database. A stage that fails leaves no database, so that the next make runs it again.
 define stage
 	@mkdir -p $(FDE_BUILD)/logs
 	FLOW_STAGE=$(1) FLOW_STEPS="$(2)" FLOW_INPUT=$(3) FLOW_NETLIST=$(FDE_BUILD)/synth/fde.v FLOW_SDC=$(4) \
-	FLOW_OUTPUT=$(FDE_BUILD)/$(1) FLOW_REPORTS=$(FDE_BUILD)/reports/$(1) $(call layout,$(FDE_BUILD)/logs/$(1)) \
-	|| { rm -f $(FDE_BUILD)/$(1).odb; exit 1; }
+	FLOW_AFTER="$(5)" FLOW_FINAL=$(FDE_FINAL) FLOW_OUTPUT=$(FDE_BUILD)/$(1) FLOW_REPORTS=$(FDE_BUILD)/reports/$(1) \
+	$(call layout,$(FDE_BUILD)/logs/$(1)) || { rm -f $(FDE_BUILD)/$(1).odb; exit 1; }
 endef
 
 # $(1) stage, $(2) steps, $(3) database, $(4) constraints: checks alone, which write nothing but take the
@@ -77,6 +91,74 @@ $(FDE_BUILD)/placed.sum: $(FDE_BUILD)/global.odb FORCE
 
 $(FDE_BUILD)/placed.odb: $(FDE_BUILD)/placed.sum
 	$(call stage,placed,detail checks,$(FDE_BUILD)/global.odb,constraints/fde_func.sdc)
+
+# clock tree
+$(FDE_BUILD)/tree.sum: $(FDE_BUILD)/placed.odb FORCE
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/tree.tcl)
+
+$(FDE_BUILD)/tree.odb: $(FDE_BUILD)/tree.sum
+	$(call stage,tree,tree,$(FDE_BUILD)/placed.odb,constraints/fde_func.sdc)
+
+# repair behind the tree, at both corners
+$(FDE_BUILD)/repaired.sum: $(FDE_BUILD)/tree.odb FORCE
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/repair.tcl flow/timing_reports.tcl)
+
+$(FDE_BUILD)/repaired.odb: $(FDE_BUILD)/repaired.sum
+	$(call stage,repaired,repair,$(FDE_BUILD)/tree.odb,constraints/fde_func.sdc)
+
+# global route, its repair and the antenna diodes
+$(FDE_BUILD)/groute.sum: $(FDE_BUILD)/repaired.odb FORCE
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/groute.tcl flow/timing_reports.tcl)
+
+$(FDE_BUILD)/groute.odb: $(FDE_BUILD)/groute.sum
+	$(call stage,groute,groute,$(FDE_BUILD)/repaired.odb,constraints/fde_func.sdc)
+
+# detailed route
+$(FDE_BUILD)/routed.sum: $(FDE_BUILD)/groute.odb FORCE
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/droute.tcl flow/routed_timing.tcl flow/timing_reports.tcl)
+
+$(FDE_BUILD)/routed.odb: $(FDE_BUILD)/routed.sum
+	$(call stage,routed,droute,$(FDE_BUILD)/groute.odb,constraints/fde_func.sdc,routed_timing)
+
+# ECO on the routed database
+$(FDE_BUILD)/eco.sum: $(FDE_BUILD)/routed.odb FORCE
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/eco.tcl flow/routed_timing.tcl flow/timing_reports.tcl)
+
+$(FDE_BUILD)/eco.odb: $(FDE_BUILD)/eco.sum
+	$(call stage,eco,eco,$(FDE_BUILD)/routed.odb,constraints/fde_func.sdc,routed_timing)
+
+# fill and the hand-off views
+$(FDE_BUILD)/final.sum: $(FDE_BUILD)/eco.odb FORCE
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/final.tcl flow/final_views.tcl flow/timing_reports.tcl)
+
+$(FDE_BUILD)/final.odb: $(FDE_BUILD)/final.sum
+	$(call stage,final,final,$(FDE_BUILD)/eco.odb,constraints/fde_func.sdc,final_views)
+
+$(FDE_FINAL)/fde.def $(FDE_FINAL)/fde.v: $(FDE_BUILD)/final.odb
+
+# GDS by KLayout: the final DEF with the kit's own layouts of the cells and SRAMs
+FDE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+FDE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+$(FDE_FINAL)/fde.gds: $(FDE_FINAL)/fde.def flow/gds.py
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=fde -rd technology=$(FDE_VIEWS)/sg13g2.lyt \
+		-rd layer_map=$(FDE_VIEWS)/sg13g2.map \
+		-rd lef_files="$(FDE_VIEWS)/lef/sg13g2_tech.lef $(FDE_VIEWS)/lef/sg13g2_stdcell.lef $(FDE_SRAMS:%=$(FDE_VIEWS)/lef/%.lef)" \
+		-rd cell_files="$(FDE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(FDE_SRAMS:%=$(FDE_KIT)/sg13g2_sram/gds/%.gds)" \
+		-r flow/gds.py > $(FDE_BUILD)/logs/gds.log 2>&1 || { rm -f $@; exit 1; }
+
+$(FDE_FINAL)/fde.png: $(FDE_FINAL)/fde.def flow/picture.tcl
+	FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+		> $(FDE_BUILD)/logs/final_picture.log 2>&1
+
+# The whole sign-off from a clean checkout: every stage to the GDS, the ECO included, then the sign-off
+# command and the make targets of the project's own checks in SIGNOFF_SCRIPTS. All of them run even when
+# one fails.
+signoff: final
+	@rm -f $(FDE_BUILD)/signoff.failed
+	signoff run $(FDE_SIGNOFF_CONFIG) || echo "signoff run" >> $(FDE_BUILD)/signoff.failed
+	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || echo $$target >> $(FDE_BUILD)/signoff.failed; done
+	@if test -s $(FDE_BUILD)/signoff.failed; then echo "failed:"; cat $(FDE_BUILD)/signoff.failed; exit 1; fi
 
 $(FDE_BUILD)/global.def: $(FDE_BUILD)/global.odb
 $(FDE_BUILD)/placed.def: $(FDE_BUILD)/placed.odb

@@ -6,7 +6,7 @@ set west_x [expr {$core_left + [snap_up [expr {$link_channel + $macro_halo}] $si
 set east_x [expr {$core_left + [snap_up [expr {$west_x - $core_left + $column + $centre_channel}] $site_width]}]
 set row3_y [expr {$core_bottom + [snap_up $edge_channel $row_height]}]
 set row2_y [expr {$core_bottom + [snap_up [expr {$row3_y - $core_bottom + $tall + 2 * $macro_halo}] $row_height]}]
-set row0_y [expr {$core_bottom + [snap_down [expr {$core_top - $edge_channel - $tall - $core_bottom}] $row_height]}]
+set row0_y [expr {$core_bottom + [snap_down [expr {$core_top - $north_channel - $tall - $core_bottom}] $row_height]}]
 set row1_y [expr {$core_bottom + [snap_down [expr {$row0_y - 2 * $macro_halo - $tall - $core_bottom}] $row_height]}]
 puts [format "floorplan %-16s %12.3f" central_band_um [expr {$row1_y - $row2_y - $tall}]]
 

@@ -1,4 +1,5 @@
-# One stage of the layout: the steps in FLOW_STEPS, from FLOW_INPUT to FLOW_OUTPUT
+# One stage of the layout: the steps in FLOW_STEPS, from FLOW_INPUT to FLOW_OUTPUT, then the steps in
+# FLOW_AFTER on what was written
 source flow/settings.tcl
 source flow/setup.tcl
 
@@ -18,4 +19,10 @@ if {$::env(FLOW_OUTPUT) ne ""} {
     write_db $::env(FLOW_OUTPUT).odb
     write_def $::env(FLOW_OUTPUT).def
     write_verilog $::env(FLOW_OUTPUT).v
+}
+
+if {[info exists ::env(FLOW_AFTER)]} {
+    foreach step $::env(FLOW_AFTER) {
+        source flow/$step.tcl
+    }
 }

@@ -7,6 +7,8 @@ set notch_height 480.0
 set link_channel 110.0
 set centre_channel 200.0
 set edge_channel 60.0
+# The node store buses run along the north channel to the centre channel, so it is deeper than the south one.
+set north_channel 90.0
 set macro_halo 10.0
 set capture_depth 30.24
 set core_margin_x 1.92
@@ -34,5 +36,27 @@ set scan_band 30.0
 set place_density 0.62
 set place_overflow 0.05
 
+# clock tree
+set tree_fanout 8
+set tree_skew 0.12
+set tree_slew 0.2
+
+# repair behind the tree
+set setup_margin 0.05
+# The SRAM inputs' hold times need this margin at both corners.
+set hold_margin 0.1
+
 # routing
 set signal_layers Metal2-Metal5
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set route_iterations 64
+set antenna_diode sg13g2_antennanp
+set antenna_margin 20
+
+# ECO on the routed database
+set port_buffer sg13g2_buf_4
+set eco_setup_margin 0.0
+set eco_hold_margin 0.05
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,26 +1,30 @@
 Layout runs
 ===========
 
-Each row is one layout run of the block at the slow corner (1.08 V, 125 C) in the functional mode, with
-scan flops, clock gates, 5% derates and 0.26 ns of setup uncertainty. The clock is still ideal, so the
-hold column shows what hold repair after the clock tree must mend (mostly the SRAM input hold times).
-No run is routed yet: the overflow comes from a global route of the placed cells on Metal2 to Metal5,
-and there is no DRC count.
+Each row is one layout run of the block, with scan flops, clock gates, 5% derates and 0.26 ns of setup
+uncertainty. Runs 01 to 07 end at detailed placement with an ideal clock: their slack is that of the slow
+corner in the functional mode, the hold column shows what hold repair after the clock tree must mend
+(mostly the SRAM input hold times), and the overflow comes from a global route of the placed cells on
+Metal2 to Metal5. From run 08 on the block is routed to GDS and judged by the sign-off command: WNS and
+TNS are its setup slack over both modes and all corners, the hold column its worst hold slack, and the
+DRC column counts the router's markers and the kit's deck together.
 
 Runs 02 to 06 use one netlist of the RTL (54,172 cells, 9,235 registers, cell area 875,147 um2), so that
 their figures compare. Run 07 is the flow of ``flow/flow.mk`` on the RTL as it stood at the end.
 
-==== ======================= ========================== ======== ======== ======== ======== ====== ===================
-Run  Record                  Netlist                    Stage    WNS (ns) TNS (ns) Hold     Ovfl.  Area (um2, util.)
-==== ======================= ========================== ======== ======== ======== ======== ====== ===================
-01   `01_standin`_           stand-in, 33,364 cells     placed   +0.115   0.000    -0.424   0      1,745,630 (53%)
-02   `02_plan`_              RTL, 54,172 cells          placed   -2.316   -6.878   -0.610   0      2,166,985 (55%)
-03   `03_capture_strips`_    RTL, 54,172 cells          placed   -0.272   -0.272   -0.647   0      2,164,697 (55%)
-04   `04_wrapper_groups`_    RTL, 54,172 cells          placed   -0.967   -75.495  -0.538   0      2,154,745 (55%)
-05   `05_register_strips`_   RTL, 54,172 cells          placed   +0.168   0.000    -0.605   0      2,157,903 (55%)
-06   `06_views`_             RTL, 54,172 cells          placed   +0.011   0.000    -0.554   1      2,157,163 (55%)
-07   `07_flow`_              RTL, 46,029 cells          placed   +0.160   0.000    -0.488   0      2,029,333 (55%)
-==== ======================= ========================== ======== ======== ======== ======== ====== ===================
+==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
+Run  Record                  Netlist                    Stage    WNS (ns) TNS (ns) Hold     Ovfl.  DRC   Area (um2, util.)
+==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
+01   `01_standin`_           stand-in, 33,364 cells     placed   +0.115   0.000    -0.424   0      --    1,745,630 (53%)
+02   `02_plan`_              RTL, 54,172 cells          placed   -2.316   -6.878   -0.610   0      --    2,166,985 (55%)
+03   `03_capture_strips`_    RTL, 54,172 cells          placed   -0.272   -0.272   -0.647   0      --    2,164,697 (55%)
+04   `04_wrapper_groups`_    RTL, 54,172 cells          placed   -0.967   -75.495  -0.538   0      --    2,154,745 (55%)
+05   `05_register_strips`_   RTL, 54,172 cells          placed   +0.168   0.000    -0.605   0      --    2,157,903 (55%)
+06   `06_views`_             RTL, 54,172 cells          placed   +0.011   0.000    -0.554   1      --    2,157,163 (55%)
+07   `07_flow`_              RTL, 46,029 cells          placed   +0.160   0.000    -0.488   0      --    2,029,333 (55%)
+08   `08_first_pass`_        RTL, 46,021 cells          GDS      +0.118   0.000    +0.032   0      0     2,055,760 (55%)
+09   `09_port_buffers`_      RTL, 46,021 cells          ECO, GDS +0.118   0.000    +0.072   0      0     2,056,366 (55%)
+==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
 number of global-route edges short of tracks after the router's own extra passes.
@@ -32,6 +36,8 @@ number of global-route edges short of tracks after the router's own extra passes
 .. _05_register_strips: 05_register_strips.rst
 .. _06_views: 06_views.rst
 .. _07_flow: 07_flow.rst
+.. _08_first_pass: 08_first_pass.rst
+.. _09_port_buffers: 09_port_buffers.rst
 
 Floorplan
 ---------
@@ -58,7 +64,8 @@ Central band                      1,139 um        between tile banks 0/1 and 2/3
 
 The plan expected about 1,900 x 1,820 um with 0.63 mm2 of cells. The RTL brings 0.875 mm2, which makes
 the die about 250 um taller and the central band about 250 um wider than planned. North and south of the
-macros a 60 um channel holds the capture registers of the SRAMs whose pins face the edge.
+macros a 60 um channel holds the capture registers of the SRAMs whose pins face the edge. From run 08 on
+the north channel is 90 um deep, because the node store buses run along it (run 08).
 
 Cells by unit
 -------------
