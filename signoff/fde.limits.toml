@@ -75,3 +75,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_evals_per_lane_cycle"
 min = 0.4
+
+# outline fixed at RTL freeze: 1,903.20 x 1,961.82 um bounding box, 53% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 3733800
