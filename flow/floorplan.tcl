@@ -1,4 +1,4 @@
-# Die and core from the macro columns and the synthesized area
+# Die and core of the fixed outline, and the utilization of the netlist in it
 set row_height 3.78
 set site_width 0.48
 
@@ -19,15 +19,13 @@ foreach inst [$block getInsts] {
 }
 set column [expr {double([[[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist] getWidth]) / $dbu}]
 
-# The width follows the columns and channels, and the height brings cells and macros to the
-# utilization over the core without its notch.
-set core_width [snap_up [expr {$link_channel + $macro_halo + 2 * $column + $centre_channel + $macro_halo}] $site_width]
-set core_notch_width [expr {$notch_depth + $core_margin_x}]
-set core_notch_height [expr {$notch_height + 2 * $core_margin_y}]
-set core_needed [expr {($cell_area + $macro_area) / $utilization + $core_notch_width * $core_notch_height}]
-set core_height [snap_up [expr {$core_needed / $core_width}] $row_height]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+# The outline is fixed. The core keeps its margins inside it and ends on whole rows and sites.
+set core_width [snap_down [expr {$die_width - 2 * $core_margin_x}] $site_width]
+set core_height [snap_down [expr {$die_height - 2 * $core_margin_y}] $row_height]
+set columns [expr {$link_channel + $macro_halo + 2 * $column + $centre_channel + $macro_halo}]
+if {$columns > $core_width + 1e-6} {
+    error "floorplan: the macro columns and channels need $columns um, the core is $core_width um wide"
+}
 
 # notch in the middle of the east edge
 set notch_left [expr {$die_width - $notch_depth}]

@@ -1,6 +1,9 @@
 # Settings of the fde layout, by stage
 
 # floorplan
+# The outline is fixed at RTL freeze. The 53% rule of the specification gave it for the frozen netlist.
+set die_width 1903.20
+set die_height 1961.82
 set utilization 0.53
 set notch_depth 400.0
 set notch_height 480.0

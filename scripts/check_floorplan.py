@@ -170,6 +170,10 @@ def check(design, settings, floorplan, sizes, check_chains):
                   f"and {um(tall):.0f} um tall in the middle of the east edge")
     if not notched:
         return result.misses
+    if "die_width" in settings:
+        fixed = (round(float(settings["die_width"]) * units), round(float(settings["die_height"]) * units))
+        result.expect("outline", (width, height) == fixed,
+                      f"{um(width):.2f} x {um(height):.2f} um, fixed at {um(fixed[0]):.2f} x {um(fixed[1]):.2f} um")
 
     # utilization over the core without its notch
     margin_x = float(settings["core_margin_x"])

@@ -1,4 +1,6 @@
-# settings of the bad case: as the flow's, with two scan chains
+# settings of the bad case: as the flow's, with two scan chains and the fixed outline, which its die misses
+set die_width 1903.20
+set die_height 1961.82
 set utilization 0.53
 set notch_depth 400.0
 set notch_height 480.0
