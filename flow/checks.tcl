@@ -1,4 +1,4 @@
-# Stage checks: every endpoint constrained, macros legal, every supply pin on its net
+# Stage checks: every endpoint constrained, macros legal, port buffers, every supply pin on its net
 set failures {}
 
 # constraints
@@ -59,6 +59,24 @@ foreach inst $macros {
     }
 }
 
+# Every signal port but the clock meets a buffer of its own, and antenna diodes at most.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    set cells [lmap iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $antenna_diode} continue
+        set master
+    }]
+    if {[llength $cells] != 1 || ![string match sg13g2_buf_* [[lindex $cells 0] getName]]} {
+        lappend unbuffered [$bterm getName]
+    }
+}
+if {[llength $unbuffered]} {
+    lappend failures "[llength $unbuffered] ports without a buffer of their own: [lrange $unbuffered 0 4]"
+}
+
 # supplies
 set open_pins 0
 foreach inst [$block getInsts] {
@@ -91,4 +109,4 @@ close $file
 if {[llength $failures]} {
     error "checks failed: [join $failures {; }]"
 }
-puts "checks: constraints, macros and supplies pass"
+puts "checks: constraints, macros, port buffers and supplies pass"

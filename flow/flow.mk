@@ -79,7 +79,7 @@ $(FDE_BUILD)/pdn.odb: $(FDE_BUILD)/pdn.sum
 
 # Global placement and the scan chains, then the checks that CI holds the layout to in both modes.
 $(FDE_BUILD)/global.sum: $(FDE_BUILD)/pdn.odb FORCE
-	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/global.tcl flow/scan_stitch.tcl flow/checks.tcl)
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/global.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/checks.tcl)
 
 $(FDE_BUILD)/global.odb: $(FDE_BUILD)/global.sum
 	$(call stage,global,global checks,$(FDE_BUILD)/pdn.odb,constraints/fde_func.sdc)
@@ -122,10 +122,10 @@ $(FDE_BUILD)/routed.odb: $(FDE_BUILD)/routed.sum
 
 # ECO on the routed database
 $(FDE_BUILD)/eco.sum: $(FDE_BUILD)/routed.odb FORCE
-	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/eco.tcl flow/routed_timing.tcl flow/timing_reports.tcl)
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/eco.tcl flow/checks.tcl flow/routed_timing.tcl flow/timing_reports.tcl)
 
 $(FDE_BUILD)/eco.odb: $(FDE_BUILD)/eco.sum
-	$(call stage,eco,eco,$(FDE_BUILD)/routed.odb,constraints/fde_func.sdc,routed_timing)
+	$(call stage,eco,eco checks,$(FDE_BUILD)/routed.odb,constraints/fde_func.sdc,routed_timing)
 
 # fill and the hand-off views
 $(FDE_BUILD)/final.sum: $(FDE_BUILD)/eco.odb FORCE

@@ -19,8 +19,32 @@ proc net_of {iterm block} {
     return $net
 }
 
-# Chains take equal shares of the flops from west to east, and each runs from the north edge to the
-# south edge in bands, turning at the end of each band.
+# Each chain ends on a register that the RTL resets, the nearest free one to its scan_out pin, so that
+# scan_out is known once reset has run. SRAM capture registers and node file words hold no reset.
+set ends {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set best ""
+    foreach flop $flops {
+        lassign $flop x y inst
+        set name [$inst getName]
+        if {$inst in $ends} continue
+        if {![llength [lmap pattern $scan_end_registers { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    if {$best eq ""} {
+        error "scan: no register with a reset left to end chain $chain"
+    }
+    lappend ends [lindex $best 1]
+}
+set flops [lmap flop $flops { if {[lindex $flop 2] in $ends} continue else { set flop } }]
+set count [llength $flops]
+
+# Chains take equal shares of the other flops from west to east, and each runs from the north edge to
+# the south edge in bands, turning at the end of each band.
 set band [expr {round($scan_band * $dbu)}]
 set top [[$block getDieArea] yMax]
 set by_x [lsort -integer -index 0 $flops]
@@ -36,6 +60,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set order [lsort -integer -index 1 $order]
     set order [lsort -integer -index 0 $order]
+    lappend order [list end 0 [lindex $ends $chain]]
 
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [$port getNet]

@@ -34,6 +34,9 @@ set top_strap_pitch 75.6
 # scan
 set scan_chains 8
 set scan_band 30.0
+# registers that the RTL resets, near the scan_out pins, to end the chains on
+set scan_end_registers {u_dl_link.write_slot* u_dl_link.read_slot* u_dl_link.stored* u_dl_link.send_credits*
+    u_dl_link.credits_owed*}
 
 # placement
 set place_density 0.62
