@@ -6,6 +6,7 @@ include flow/flow.mk
 -include models/models.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/density.mk
 
 SIGNOFF_CONFIG := signoff/fde.toml
 

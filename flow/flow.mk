@@ -13,7 +13,7 @@ FDE_FINAL := $(FDE_BUILD)/final
 FDE_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
 FDE_SIGNOFF_CONFIG ?= signoff/fde.toml
 # make targets of the project's own sign-off checks
-SIGNOFF_SCRIPTS ?=
+SIGNOFF_SCRIPTS ?= own_checks_self_test own_checks density
 
 .PHONY: synth floorplan pdn global_place detail_place clock_tree tree_repair global_route detail_route eco final \
 	layout_picture final_picture check_floorplan check_floorplan_self_test signoff FORCE
@@ -42,7 +42,7 @@ endef
 # $(1) stage, $(2) steps, $(3) input database or nothing, $(4) constraints, $(5) steps on the written
 # database. A stage that fails leaves no database, so that the next make runs it again.
 define stage
-	@mkdir -p $(FDE_BUILD)/logs
+	@mkdir -p $(FDE_BUILD)/logs && date +%s > $(FDE_BUILD)/logs/$(1).start
 	FLOW_STAGE=$(1) FLOW_STEPS="$(2)" FLOW_INPUT=$(3) FLOW_NETLIST=$(FDE_BUILD)/synth/fde.v FLOW_SDC=$(4) \
 	FLOW_AFTER="$(5)" FLOW_FINAL=$(FDE_FINAL) FLOW_OUTPUT=$(FDE_BUILD)/$(1) FLOW_REPORTS=$(FDE_BUILD)/reports/$(1) \
 	$(call layout,$(FDE_BUILD)/logs/$(1)) || { rm -f $(FDE_BUILD)/$(1).odb; exit 1; }
@@ -61,6 +61,7 @@ $(FDE_BUILD)/synth/inputs.sum: FORCE
 	$(call sums,$(FDE_RTL) $(FDE_CONSTRAINTS) tools/synth.tcl tools/tools.mk)
 
 $(FDE_BUILD)/synth/fde.v: $(FDE_BUILD)/synth/inputs.sum
+	@mkdir -p $(FDE_BUILD)/logs && date +%s > $(FDE_BUILD)/logs/synth.start
 	$(call synthesize,$(@D),constraints/fde_func.sdc,$(FDE_RTL)) || { rm -f $@; exit 1; }
 
 # floorplan, macros, pins and the scan flops
@@ -141,6 +142,7 @@ FDE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 FDE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 $(FDE_FINAL)/fde.gds: $(FDE_FINAL)/fde.def flow/gds.py
+	@date +%s > $(FDE_BUILD)/logs/gds.start
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=fde -rd technology=$(FDE_VIEWS)/sg13g2.lyt \
 		-rd layer_map=$(FDE_VIEWS)/sg13g2.map \
 		-rd lef_files="$(FDE_VIEWS)/lef/sg13g2_tech.lef $(FDE_VIEWS)/lef/sg13g2_stdcell.lef $(FDE_SRAMS:%=$(FDE_VIEWS)/lef/%.lef)" \
@@ -152,13 +154,18 @@ $(FDE_FINAL)/fde.png: $(FDE_FINAL)/fde.def flow/picture.tcl
 		> $(FDE_BUILD)/logs/final_picture.log 2>&1
 
 # The whole sign-off from a clean checkout: every stage to the GDS, the ECO included, then the sign-off
-# command and the make targets of the project's own checks in SIGNOFF_SCRIPTS. All of them run even when
-# one fails.
+# command on eight cores and the make targets of the project's own checks in SIGNOFF_SCRIPTS, on the sign-off
+# run's extraction. All of them run even when one fails, and the last lines name each that failed.
+SIGNOFF_OPTIONS ?= --record
 signoff: final
-	@rm -f $(FDE_BUILD)/signoff.failed
-	signoff run $(FDE_SIGNOFF_CONFIG) || echo "signoff run" >> $(FDE_BUILD)/signoff.failed
-	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || echo $$target >> $(FDE_BUILD)/signoff.failed; done
+	@rm -f $(FDE_BUILD)/signoff.failed $(CHECK_BUILD)/times.txt
+	@date +%s > $(FDE_BUILD)/logs/signoff.start
+	signoff run $(FDE_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS) || echo "signoff run" >> $(FDE_BUILD)/signoff.failed
+	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target CHECK_PARASITICS=signoff || echo $$target >> $(FDE_BUILD)/signoff.failed; done
+	python3 scripts/stage_times.py $(FDE_BUILD)/logs build/signoff/fde build/checks > $(FDE_BUILD)/stage_times.txt
+	@cat $(FDE_BUILD)/stage_times.txt
 	@if test -s $(FDE_BUILD)/signoff.failed; then echo "failed:"; cat $(FDE_BUILD)/signoff.failed; exit 1; fi
+	@echo "signoff: the sign-off run and every own check passed"
 
 $(FDE_BUILD)/global.def: $(FDE_BUILD)/global.odb
 $(FDE_BUILD)/placed.def: $(FDE_BUILD)/placed.odb

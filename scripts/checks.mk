@@ -196,8 +196,10 @@ OWN_SELF_TESTS := scan_shift_self_test four_state_self_test passthrough_self_tes
 define run_each
 	@mkdir -p $(CHECK_BUILD)
 	@failed=""; for target in $(1); do \
+		started=$$SECONDS; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target > $(CHECK_BUILD)/$$target.log 2>&1 \
 			|| failed="$$failed $$target"; \
+		echo "$$target $$((SECONDS - started))" >> $(CHECK_BUILD)/times.txt; \
 		grep -h "^FIGURE \|^MISS \|^PASS [a-z ]*utilization:\|^self-test\|^[a-z_]*: [0-9]* misses\|^missing " $(CHECK_BUILD)/$$target.log \
 			| sed "s/^/$$target: /"; \
 	done; \
