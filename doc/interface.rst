@@ -202,7 +202,12 @@ Word Bits     Field
 7    3:0      face index in the tile, 0 to 15
 7    10:4     window x
 7    17:11    window y
+7    26:18    landmark motion since the track's last update, 0 to
+              511 (0 for a new track)
 ==== ======== ==================================================
+
+The landmark motion adds up how far the five landmarks moved against the window centre since the track was last
+updated, in 1/16 pixel, as the Alchiba-FDE specification defines it in section Tracks.
 
 Tile-done record
 ----------------
@@ -294,7 +299,7 @@ Pin                     Behaviour
 ======================= ================================================================================
 ``bist_en``             A level, captured at every edge. A rise, or a high level at reset release,
                         requests BIST.
-``bist_done``           Rises when the march ends, 5,124 cycles after BIST takes effect, and stays
+``bist_done``           Rises when the march ends, 5,125 cycles after BIST takes effect, and stays
                         high until ``bist_en`` falls. With ``bist_en`` first sampled low at edge k it
                         is low from edge k+1.
 ``bist_fail[7:0]``      Sticky fail bits, cleared at BIST start and at reset, held until the next BIST

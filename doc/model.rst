@@ -67,14 +67,15 @@ before the first header after reset.
 Checks
 ------
 
-``python3 model/test_model.py`` runs 80 hand-computed checks and ends with the line ``N passed, N failed``. They
-cover the NPD boundaries (a = 3 and b = 1 against lower 64 and 65), the a + b = 0 rule through a whole tree,
-stage sums that saturate at 32,767 and -32,768 after each addition, anchors rounded half up at x.5, reads clamped
-at both tile edges, coordinates saturated at 0 and 127.9375, grouping at distance 9 and 10, the 17th face and
-its neighbour counted as dropped, track matches at distance 8 and 9 and across levels, age replacement with ties
-and frame numbers that wrap, record words and their tags, broadcast claim and forward, orphan beats after reset,
-reserved commands and stores, drops while busy or in BIST, and store address wrap. One check hands the checker a
-corrupted value and passes only when the checker rejects it.
+``python3 model/test_model.py`` runs 93 hand-computed checks and ends with the line ``N passed, N failed``. They
+cover the NPD boundaries (a = 3 and b = 1 against lower 64 and 65), the a + b = 0 rule through a whole tree, stage
+sums that saturate at 32,767 and -32,768 after each addition, anchors rounded half up at x.5, reads clamped at
+both tile edges, coordinates saturated at 0 and 127.9375, grouping at distance 9 and 10, the 17th face and its
+neighbour counted as dropped, track matches at distance 8 and 9 and across levels, age replacement with ties and
+frame numbers that wrap, landmarks relative to the window centre at both ends of their range, the landmark motion
+of matched and new faces with its saturation at 511, record words and their tags, broadcast claim and forward,
+orphan beats after reset, reserved commands and stores, drops while busy or in BIST, and store address wrap. One
+check hands the checker a corrupted value and passes only when the checker rejects it.
 
 
 The frame workload
@@ -209,8 +210,11 @@ broadcast   1    1     2,194  47,524      model by broadcast, tile and start by 
 busy        1    2     3,151  95,048      a tile write, a model write and a start for this copy during detection,
                                           a packet for copy 2 in between, then a second start
 manyfaces   1    1     2,178  47,524      a 5x5 cluster and 21 single survivors, 16 faces accepted and 9 dropped
-tracks      2    3     6,281  142,572     frames 254, 255 and 1 of one tile, levels 0, 0 and 1, the table fills and
-                                          entries are replaced by age with ties
+tracks      2    5     10,387 237,620     frames 254, 255 and 1 of one tile, levels 0, 0 and 1, the table fills and
+                                          entries are replaced by age with ties. Frames 2 and 3 at level 0 use the
+                                          tile with its texture inverted and match five and six faces, with
+                                          landmark motions from 0 to 75 in frame 2. Before frame 3 the mean shape
+                                          moves 6 pixels right, and the motions of frame 3 lie between 484 and 511
 =========== ==== ===== ====== =========== ============================================================================
 
 Note the following when the bench runs these cases.
@@ -219,6 +223,10 @@ Note the following when the bench runs these cases.
 - The tile-done records carry ``LANES`` = 3 in word 1, the value of the RTL. For another value, ``python3 model/gen_cases.py --lanes N
   --cases DIR`` writes a matching set.
 - The orphan beats of the broadcast case must not appear on ``dl_out``.
+- The landmark trees of manyfaces and tracks read their two pixels from rows that differ modulo 4, and the
+  generator checks that no face of these cases reads a split pixel pair (two words of one bank). Every face of
+  the faces run therefore takes exactly the refinement time of the Alchiba-FDE specification, section Refinement
+  timing.
 - In the busy case the three packets for copy 1 follow an idle wait of 2,000 cycles after the start. The throughput
   model puts the end of that tile's detection at about 19,000 cycles, and no detection of a full tile can take
   fewer than 11,881 cycles at four lanes, so the packets arrive while the copy is busy. The dropped model write
@@ -250,7 +258,7 @@ bitmap                     one word per cycle on node store macro 1, read latenc
                            cycles without a read, stage s+1 never reads a word with a stage-s window in flight
 refinement                 after detection: a 186-word bitmap walk, then five landmark trees per round with one
                            node issued a cycle and 7 cycles a node (one more when the pair needs two words of one
-                           bank), 3 cycles for the leaves, 20 cycles of track update and 8 per record
+                           bank), 3 cycles for the leaves, 23 cycles of track update and 8 per record
 ========================== =================================================================================
 
 A lane that stalls on every loss is modelled as one replay entry. The run, its results and the choice of the

@@ -334,21 +334,24 @@ Track table
 The track table macro holds 16 entries of four words each, entry e in words 4e to 4e + 3, and uses the first
 three words of each entry.
 
-===== ======== =================================================
+===== ======== ==========================================================
 Word  Bits     Contents
-===== ======== =================================================
+===== ======== ==========================================================
 0     2:0      level
 0     13:3     centre x
 0     24:14    centre y
 0     32:25    last frame
 0     40:33    hits
-1     59:0     landmark x, landmark k in bits 12k+11 to 12k
-2     59:0     landmark y, landmark k in bits 12k+11 to 12k
+1     59:0     landmark x from the window centre, rx_k in bits 12k+11 to 12k
+2     59:0     landmark y from the window centre, ry_k in bits 12k+11 to 12k
 3              unused
-===== ======== =================================================
+===== ======== ==========================================================
 
-No record reports the stored landmarks, so words 1 and 2 are written but never read back. The valid bits are
-registers, because reset and BIST start must clear all of them at once.
+The landmarks are stored relative to the centre of the face's window, rx_k = x_k - 16 (wx + 10) and
+ry_k = y_k - 16 (wy + 10), as 12-bit two's complement (signed Q7.4). A landmark lies in 0 to 2,047 and the centre
+in 160 to 1,888, so rx_k and ry_k lie in -1,888 to 1,887 and always fit. The track table reads words 1 and 2 back
+when a face matches the entry, to compute the landmark motion (section Tracks). The valid bits are registers,
+because reset and BIST start must clear all of them at once.
 
 A model outside the ranges above is not supported. Examples are S = 0, a stage with 0 trees and a stage whose
 trees run past tree 47.
@@ -424,6 +427,49 @@ counts as one landmark node evaluation, so a tile has faces x R x 5 x 4 of them.
 For example, x = 24 (1.5 pixels) gives the anchor (24 + 8) >> 4 = 2. A landmark at x = 8 (0.5 pixel) with an
 increment of -16 (-1.0) saturates to 0 instead of wrapping to 255.5.
 
+Refinement timing
+~~~~~~~~~~~~~~~~~
+
+The landmark unit refines one face at a time and runs the five walks of a face in parallel. A face's refinement
+starts in the single cycle in which ``u_landmark_unit.phase`` is ``PHASE_INIT`` with ``u_landmark_unit.face_cursor``
+equal to the face index. It ends in the first later cycle in which ``u_landmark_unit.phase`` is ``PHASE_OUTPUT``.
+The face's ``face_valid`` rises at the end of that cycle and the next face's ``PHASE_INIT`` cycle follows at once,
+because with R >= 1 the track table has taken the previous face by then unless the record queue is full. With
+R >= 1 rounds, and when no pixel pair of the face is split (below), the refinement takes exactly
+
+.. code-block:: text
+
+   D = (4 x 7 + 3) x R + 7 = 31 R + 7 cycles
+
+counted from the ``PHASE_INIT`` cycle (cycle 0) to the first ``PHASE_OUTPUT`` cycle (cycle D). With R = 0 the walks
+end at once and D = 2. The bench cases use R = 1, so D = 38. The terms are as follows.
+
+========= ===========================================================================================================
+Cycles    Step
+========= ===========================================================================================================
+7 a node  The node read is granted in cycle g, ``ns_rd`` is high in g+1 and the node word arrives in g+3. The pixel
+          pair is requested in g+4 (``px_req``) and granted in that cycle (``px_gnt``), ``px_rsp_valid`` comes in g+6,
+          and the node test in g+7 grants the next node read.
+3 a leaf  The leaf read is granted in the node test cycle t of the fourth node, ``ls_rd`` is high in t+1 and the leaf
+          word arrives in t+3. That cycle moves the landmark and grants the root read of the walk's next tree.
+7 fixed   One cycle from ``PHASE_INIT`` to the first node read, four more because walk k starts k cycles after walk 0,
+          one for the last walk's done state and one for the change to ``PHASE_OUTPUT``.
+========= ===========================================================================================================
+
+A node step takes 7 cycles and a tree 31, so the five walks, one cycle apart, never ask for the node, pixel or leaf
+port in the same cycle. A leaf read is therefore granted in the node test cycle of its walk, and a leaf read that
+waited even one cycle for the leaf port would add a cycle to every tree, giving 32 R + 7.
+
+A pixel pair is split when its two pixels, after clamping, lie in different words of one bank. The bank arbiter then
+grants pixel b one cycle after pixel a (Alchiba-FDE interface document, section Where requests meet). The pixel port
+stays busy for that cycle, and the split walk and every walk that queues behind it for the pixel port lose a cycle.
+How much a face loses depends on which walks and steps are split, so the formula is exact only for faces without
+split pairs. The two cases of the faces run, manyfaces and tracks, are generated with no split pair on any face.
+
+At the pins, word 0 of the face record of face i leaves on ``ul_out_data`` exactly D + 1 cycles after word 0 of the
+face record of face i-1 of the same tile, where D is face i's refinement time, as long as neither word waits for
+up-link credit or for a passed word.
+
 Tracks
 ------
 
@@ -434,14 +480,45 @@ handled in face order:
 1. Its centre is cx = tile x + wx + 10 and cy = tile y + wy + 10 (11 bits).
 2. It matches the lowest-index valid entry with the job's level, ``|cx - ecx| <= 8`` and ``|cy - ecy| <= 8``.
 3. A matched entry takes cx, cy, the landmarks and last frame = job frame, and its hits become min(hits + 1, 255).
-   The face is not new.
+   The face is not new. Before the entry's landmarks are replaced, the landmark motion is computed from the
+   stored ones (old_rx_k, old_ry_k) and the face's own (rx_k, ry_k, from the centre of its window, as in section
+   Memory map, Track table):
+
+   .. code-block:: text
+
+      m = min(511, sum over k = 0 to 4 of |rx_k - old_rx_k| + |ry_k - old_ry_k|)
+
 4. Without a match the face takes the lowest-index invalid entry. When every entry is valid it takes the entry
    with the largest age = (job frame - last frame) mod 256, the lowest index among equals. The entry takes the
-   level, cx, cy, the landmarks and the last frame, with hits = 1, and the face is new.
+   level, cx, cy, the landmarks and the last frame, with hits = 1, and the face is new, with m = 0.
 
-The face record carries the entry index, the new flag and the hits. Accepted faces of one tile are at least 10
-apart in x or y while a match needs both within 8, so two faces of one tile never match the same entry. All
-entries are invalidated at reset and when BIST starts.
+The face record carries the entry index, the new flag, the hits and the landmark motion m. For example, a face
+whose landmark 0 moved from (24, -40) to (27, -44) against its window centre while the other four stayed put has
+m = 3 + 4 = 7, that is 7/16 of a pixel in all. Accepted faces of one tile are at least 10 apart in x or y while a
+match needs both within 8, so two faces of one tile never match the same entry. All entries are invalidated at
+reset and when BIST starts.
+
+The track table handles one face in 27 cycles, counted from the first cycle of the landmark unit's ``face_valid``
+to the cycle in which the record is offered to the record queue, which takes it at once when it has room.
+
+===== ==============================================================================
+Cycle Step
+===== ==============================================================================
+0     face taken, centre and relative landmarks registered
+1-16  reads of word 0 of entries 0 to 15 issued
+17-19 last words arrive, match and oldest entry kept
+20    entry chosen
+21-22 reads of words 1 and 2 of the chosen entry issued, for every face
+23-25 words 0, 1 and 2 written
+26    the y half of the motion added and saturated
+27    record offered
+===== ==============================================================================
+
+The two reads of the stored landmarks add 3 cycles to the 24 that the table took without them. The table works
+on a face while the landmark unit refines the next one, which takes 38 cycles or more when R >= 1 (section
+Refinement timing), so the face records still follow one another at the pace of the refinement. Only the track
+update of a tile's last face adds to the tile's time, and the throughput model, which now counts 3 more cycles
+for it, gives the same figures as in section Choice of LANES.
 
 Records
 -------
@@ -502,8 +579,11 @@ BIST
 
 ``mbist`` runs a March C- on all eight SRAMs in parallel through their BIST ports: up(w0), up(r0, w1), up(r1, w0),
 down(r0, w1), down(r1, w0), up(r0), with solid backgrounds. The 64x64 macro runs the same sequence over its 64 words.
-The march has 10 operations per word at one operation a cycle, and ``bist_done`` rises 5,124 cycles after BIST starts,
-5,120 of them for the operations on the 512-word macros. That is 44.6 us at 8.70 ns.
+The march has 10 operations per word at one operation a cycle. Every BIST read loads the wrapper's capture register,
+and the wrapper compares the captured word with the background in the next cycle. Nothing therefore follows A_DOUT but
+the capture register, and the error of a read sets its ``bist_fail`` bit in the fourth cycle after the read.
+``bist_done`` rises 5,125 cycles after BIST starts: one cycle to enter, 5,120 for the operations on the 512-word
+macros and four for the error of the last read. That is 44.6 us at 8.70 ns.
 
 ``bist_en`` is a level. A rising ``bist_en``, or ``bist_en`` high at reset release, takes effect only once the copy is
 idle. The copy is in BIST from then until the SRAMs are back in functional mode, about three cycles after the falling
@@ -650,10 +730,11 @@ Capture strips
 
 The 512x64 read leaves only about 1.3 ns of the period for wire and skew (section Timing budget), so the read
 capture registers must sit at the macro pins. Each SRAM wrapper's registers (the read capture and the BIST
-compare, 68 in a 512x64 wrapper and 45 in the 64x64 one) are held in a strip 30.24 um deep along the macro's pin
-edge, just beyond the halo. The strip faces the central band for the tile banks and the north or south channel
-for the other four macros. The wrappers' gates are left free and follow by wire length. Without the strips the
-placer pulled these registers toward the logic that reads them, hundreds of microns from the macro.
+compare, 70 in every wrapper) are held in a strip 30.24 um deep along the macro's pin edge, just beyond the halo.
+The BIST compare reads all 64 bits of the capture register, so the 64x64 wrapper keeps all of them too. The strip
+faces the central band for the tile banks and the north or south channel for the other four macros. The wrappers'
+gates are left free and follow by wire length. Without the strips the placer pulled these registers toward the
+logic that reads them, hundreds of microns from the macro.
 
 ==== ============================== =============== ==================
 Run  Capture registers              Cells           Placed WNS (ns)

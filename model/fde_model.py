@@ -16,6 +16,7 @@ BITMAP_BASE = 838
 BITMAP_WORDS = 186
 TREE_BASE = 64
 TRACKS = 16
+MOTION_MAX = 511
 MAX_FACES = 16
 LANDMARKS = 5
 COORDINATE_MAX = 2047
@@ -406,7 +407,12 @@ def group_survivors(survivors):
 
 # landmarks
 
-def refine(pixels, cascade, fx, fy):
+def split_pair(x1, y1, x2, y2):
+    """True when the two pixels lie in different words of one tile bank."""
+    return y1 % 4 == y2 % 4 and (y1 >> 2, x1 >> 3) != (y2 >> 2, x2 >> 3)
+
+
+def refine(pixels, cascade, fx, fy, reads=None):
     points = []
     for mx, my in cascade.mean_shape:
         points.append([saturate_coordinate(16 * fx + mx), saturate_coordinate(16 * fy + my)])
@@ -417,8 +423,12 @@ def refine(pixels, cascade, fx, fy):
             n = 0
             for _ in range(4):
                 dx1, dy1, dx2, dy2, threshold = tree.nodes[n]
-                p1 = pixels[clamp_pixel(ay + dy1) * TILE_SIZE + clamp_pixel(ax + dx1)]
-                p2 = pixels[clamp_pixel(ay + dy2) * TILE_SIZE + clamp_pixel(ax + dx2)]
+                x1, y1 = clamp_pixel(ax + dx1), clamp_pixel(ay + dy1)
+                x2, y2 = clamp_pixel(ax + dx2), clamp_pixel(ay + dy2)
+                if reads is not None:
+                    reads.append((x1, y1, x2, y2))
+                p1 = pixels[y1 * TILE_SIZE + x1]
+                p2 = pixels[y2 * TILE_SIZE + x2]
                 n = 2 * n + 1 + landmark_pass(p1, p2, threshold)
             dx, dy = tree.leaves[n - 15]
             points[k] = [saturate_coordinate(x + dx), saturate_coordinate(y + dy)]
@@ -426,6 +436,16 @@ def refine(pixels, cascade, fx, fy):
 
 
 # tracks
+
+def relative_landmarks(landmarks, wx, wy):
+    """Landmarks from the window centre, signed Q7.4, as the track table stores them."""
+    return [(x - 16 * (wx + 10), y - 16 * (wy + 10)) for x, y in landmarks]
+
+
+def landmark_motion(old, new):
+    total = sum(abs(x - ox) + abs(y - oy) for (x, y), (ox, oy) in zip(new, old))
+    return min(total, MOTION_MAX)
+
 
 class TrackEntry:
     __slots__ = ("valid", "level", "cx", "cy", "landmarks", "frame", "hits")
@@ -449,15 +469,16 @@ class TrackTable:
             entry.valid = False
 
     def update(self, frame, level, cx, cy, landmarks):
-        """Returns (entry index, new, hits)."""
+        """Takes the relative landmarks and returns (entry index, new, hits, motion)."""
         for index, entry in enumerate(self.entries):
             if (entry.valid and entry.level == level
                     and abs(cx - entry.cx) <= 8 and abs(cy - entry.cy) <= 8):
+                motion = landmark_motion(entry.landmarks, landmarks)
                 entry.cx, entry.cy = cx, cy
                 entry.landmarks = landmarks
                 entry.frame = frame
                 entry.hits = min(entry.hits + 1, 255)
-                return index, 0, entry.hits
+                return index, 0, entry.hits, motion
         index = self.victim(frame)
         entry = self.entries[index]
         entry.valid = True
@@ -466,7 +487,7 @@ class TrackTable:
         entry.landmarks = landmarks
         entry.frame = frame
         entry.hits = 1
-        return index, 1, 1
+        return index, 1, 1, 0
 
     def victim(self, frame):
         for index, entry in enumerate(self.entries):
@@ -500,16 +521,16 @@ def uplink_word(copy_id, index, payload):
     return (copy_id & 3) << 30 | (index & 7) << 27 | (payload & 0x7FFFFFF)
 
 
-def face_record(job, track, new, hits, cx, cy, landmarks, face_index, wx, wy):
+def face_record(job, track, new, hits, cx, cy, landmarks, face_index, wx, wy, motion):
     payload = [
         KIND_FACE << 24 | (job.frame & 0xFF) << 16 | (job.level & 7) << 13 | track << 9 | new << 8 | hits,
         (cx & 0x7FF) | (cy & 0x7FF) << 11,
     ]
     for x, y in landmarks:
         payload.append(x | y << 12)
-    payload.append(face_index | wx << 4 | wy << 11)
+    payload.append(face_index | wx << 4 | wy << 11 | motion << 18)
     fields = dict(frame=job.frame, level=job.level, track=track, new=new, hits=hits, cx=cx, cy=cy,
-                  landmarks=landmarks, index=face_index, wx=wx, wy=wy)
+                  landmarks=landmarks, index=face_index, wx=wx, wy=wy, motion=motion)
     return Record(KIND_FACE, payload, fields)
 
 
@@ -737,8 +758,9 @@ class Copy:
             landmarks = refine(pixels, cascade, fx, fy)
             cx = (job.x + fx + 10) & 0x7FF
             cy = (job.y + fy + 10) & 0x7FF
-            track, new, hits = self.tracks.update(job.frame, job.level, cx, cy, landmarks)
-            records.append(face_record(job, track, new, hits, cx, cy, landmarks, face_index, fx, fy))
+            relative = relative_landmarks(landmarks, fx, fy)
+            track, new, hits, motion = self.tracks.update(job.frame, job.level, cx, cy, relative)
+            records.append(face_record(job, track, new, hits, cx, cy, landmarks, face_index, fx, fy, motion))
         landmark_evaluations = len(faces) * cascade.rounds * LANDMARKS * 4
         records.append(done_record(job, len(faces), dropped, sum(survivors), evaluations,
                                    landmark_evaluations, self.lanes))
@@ -831,7 +853,7 @@ def read_hex(path):
 def main():
     parser = argparse.ArgumentParser(description="Run the model on a bench case.")
     parser.add_argument("case", help="folder holding stim.hex, expect.hex and info.hex")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=3)
     parser.add_argument("--records", action="store_true", help="print every record")
     args = parser.parse_args()
 

@@ -58,6 +58,17 @@ def done_of(copy):
     return [r.fields for r in copy.records if r.kind == fm.KIND_DONE]
 
 
+def split_pairs(copy):
+    """Landmark pixel pairs over all faces whose two words share a bank."""
+    count = 0
+    for tile in copy.tiles:
+        for fx, fy in tile.faces:
+            reads = []
+            fm.refine(tile.pixels, tile.cascade, fx, fy, reads)
+            count += sum(1 for read in reads if fm.split_pair(*read))
+    return count
+
+
 def require(condition, message):
     if not condition:
         raise fm.ModelError(message)
@@ -164,11 +175,15 @@ def marker_tree(marker, rng):
     return single_test_tree((ax, ay, bx, by, MARKER_LOWER, 127), rng)
 
 
-def random_landmark_tree(rng, reach=8, step=24, push=(0, 0)):
+def random_landmark_tree(rng, reach=8, step=24, push=(0, 0), whole_pairs=False):
     nodes = []
     for _ in range(15):
-        nodes.append((rng.randrange(-reach, reach), rng.randrange(-reach, reach),
-                      rng.randrange(-reach, reach), rng.randrange(-reach, reach), rng.randrange(-40, 41)))
+        dx1, dy1 = rng.randrange(-reach, reach), rng.randrange(-reach, reach)
+        dx2, dy2 = rng.randrange(-reach, reach), rng.randrange(-reach, reach)
+        # rows that differ modulo 4 put the two pixels in different banks, so no pair is split
+        while whole_pairs and (dy2 - dy1) % 4 == 0:
+            dy2 = rng.randrange(-reach, reach)
+        nodes.append((dx1, dy1, dx2, dy2, rng.randrange(-40, 41)))
     leaves = []
     for _ in range(16):
         dx = max(-128, min(127, push[0] + rng.randrange(-step, step + 1)))
@@ -177,7 +192,7 @@ def random_landmark_tree(rng, reach=8, step=24, push=(0, 0)):
     return nodes, leaves
 
 
-def light_model(stage_trees, rounds, rng, pushes=None, thresholds=None):
+def light_model(stage_trees, rounds, rng, pushes=None, thresholds=None, whole_pairs=False):
     image = fm.ModelImage()
     first = 0
     for s, trees in enumerate(stage_trees):
@@ -192,7 +207,7 @@ def light_model(stage_trees, rounds, rng, pushes=None, thresholds=None):
             if pushes:
                 tree = random_landmark_tree(rng, 16, 8, pushes[k])
             else:
-                tree = random_landmark_tree(rng)
+                tree = random_landmark_tree(rng, whole_pairs=whole_pairs)
             image.set_landmark_tree(first + 5 * r + k, *tree)
     return image
 
@@ -410,7 +425,7 @@ def manyfaces_case():
     singles = [(15 * i, 20 * row) for row in (1, 2, 3) for i in range(7)]
     late = [(50, 100), (51, 100), (52, 100)]
     mark(pixels, cluster + singles + late, SPOT_MARKER)
-    image = light_model([[marker_tree(SPOT_MARKER, rng)]], 1, rng)
+    image = light_model([[marker_tree(SPOT_MARKER, rng)]], 1, rng, whole_pairs=True)
     case.send(image.packets(1))
     case.send(fm.tile_packets(1, pixels, 2048))
     case.send([fm.start_packet(1, 9, 545, 180, 0)])
@@ -420,6 +435,7 @@ def manyfaces_case():
     require(faces_of(copy) == [(2, 2)] + singles[:15], "manyfaces: accepted faces differ")
     require(done["faces"] == 16 and done["dropped"] == 9, "manyfaces: dropped count differs")
     require(done["survivors"] == 25 + 21 + 3, "manyfaces: survivors differ")
+    require(split_pairs(copy) == 0, "manyfaces: a landmark pixel pair is split")
     return case
 
 
@@ -427,24 +443,43 @@ def tracks_case():
     rng = random.Random(207)
     case = Case("tracks", 2)
     base = texture_tile(rng, 60, 120)
+    inverted = bytearray(180 - value for value in base)
     first = [(5 + 22 * i, 5) for i in range(5)] + [(5 + 22 * i, 30) for i in range(5)]
     second = [(72, 6), (91, 5)] + [(5 + 22 * i, 60) for i in range(5)] + [(5, 85)]
     third = [(27, 30), (49, 85), (71, 85), (93, 85), (27, 100)]
-    frames = ((254, 0, first), (255, 0, second), (1, 1, third))
-    image = light_model([[marker_tree(SPOT_MARKER, rng)]], 1, rng)
+    fourth = [(92, 4), (73, 7), (48, 31), (30, 58), (6, 62), (60, 100)]
+    frames = ((254, 0, first, base), (255, 0, second, base), (1, 1, third, base), (2, 0, fourth, inverted),
+              (3, 0, fourth, inverted))
+    image = light_model([[marker_tree(SPOT_MARKER, rng)]], 1, rng, whole_pairs=True)
     case.send(image.packets(2))
-    for n, (frame, level, windows) in enumerate(frames):
-        pixels = bytearray(base)
+    for n, (frame, level, windows, tile) in enumerate(frames):
+        # the last frame moves the mean shape 6 pixels right, so the motion of every face reaches 511 or nearly
+        if n == 4:
+            moved = fm.ModelImage()
+            moved.set_mean_shape([(int(16 * (x + 6) + 0.5), int(16 * y + 0.5)) for x, y in workload.FACE_LANDMARKS])
+            case.send(moved.packets(2))
+        pixels = bytearray(tile)
         mark(pixels, windows, SPOT_MARKER)
         case.send(fm.tile_packets(2, pixels, 1024))
         case.send([fm.start_packet(2, frame, 218, 360, level)])
         case.wait_done(n + 1)
     copy = case.run()
-    tracks = [(r.fields["track"], r.fields["new"], r.fields["hits"]) for r in copy.records if r.kind == fm.KIND_FACE]
+    faces = [record.fields for record in copy.records if record.kind == fm.KIND_FACE]
+    tracks = [(face["track"], face["new"], face["hits"]) for face in faces]
     expected = [(i, 1, 1) for i in range(10)]
     expected += [(4, 0, 2), (3, 0, 2)] + [(i, 1, 1) for i in range(10, 16)]
     expected += [(i, 1, 1) for i in (0, 1, 2, 5, 6)]
+    expected += [(4, 0, 3), (3, 0, 3), (7, 0, 2), (11, 0, 2), (10, 0, 2), (8, 1, 1)]
+    expected += [(4, 0, 4), (3, 0, 4), (7, 0, 3), (11, 0, 3), (10, 0, 3), (8, 0, 2)]
     require(tracks == expected, "tracks: entries differ: %r" % tracks)
+    motions = [face["motion"] for face in faces]
+    require(all(motion == 0 for face, motion in zip(faces, motions) if face["new"]), "tracks: a new face moved")
+    matched = [motion for face, motion in zip(faces[:29], motions) if not face["new"]]
+    require(all(motion < 511 for motion in matched) and sum(1 for motion in matched if motion) >= 6,
+            "tracks: matched faces of frames 255 and 2 should move, by less than 511")
+    require(511 in motions[29:] and any(motion < 511 for motion in motions[29:]),
+            "tracks: frame 3 should reach 511 on some faces only")
+    require(split_pairs(copy) == 0, "tracks: a landmark pixel pair is split")
     return case
 
 

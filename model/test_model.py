@@ -170,22 +170,41 @@ check("16 faces accepted", len(faces), 16)
 check("17th and its neighbour dropped", dropped, 2)
 
 # track match at distance 8 and 9
+still = [(0, 0)] * 5
 table = fm.TrackTable()
-check("first face new", table.update(5, 0, 100, 100, None), (0, 1, 1))
-check("match at 8", table.update(6, 0, 108, 92, None), (0, 0, 2))
-check("no match at 9", table.update(7, 0, 117, 92, None), (1, 1, 1))
-check("no match other level", table.update(7, 1, 108, 92, None), (2, 1, 1))
-check("hits after match", table.update(8, 0, 108, 92, None), (0, 0, 3))
+check("first face new", table.update(5, 0, 100, 100, still), (0, 1, 1, 0))
+check("match at 8", table.update(6, 0, 108, 92, still), (0, 0, 2, 0))
+check("no match at 9", table.update(7, 0, 117, 92, still), (1, 1, 1, 0))
+check("no match other level", table.update(7, 1, 108, 92, still), (2, 1, 1, 0))
+check("hits after match", table.update(8, 0, 108, 92, still), (0, 0, 3, 0))
 
 # age replacement: frame 3 against last frames 250 (age 9) at entries 4 and 9
 table = fm.TrackTable()
 for index in range(16):
     last = 250 if index in (4, 9) else 1
-    table.update(last, 0, 40 * (index % 8), 40 * (index // 8) + 500, None)
-check("oldest lowest index", table.update(3, 0, 2000, 2000, None), (4, 1, 1))
-check("next oldest", table.update(3, 0, 1900, 2000, None), (9, 1, 1))
-check("then lowest index among age 2", table.update(3, 0, 1800, 2000, None), (0, 1, 1))
+    table.update(last, 0, 40 * (index % 8), 40 * (index // 8) + 500, still)
+check("oldest lowest index", table.update(3, 0, 2000, 2000, still), (4, 1, 1, 0))
+check("next oldest", table.update(3, 0, 1900, 2000, still), (9, 1, 1, 0))
+check("then lowest index among age 2", table.update(3, 0, 1800, 2000, still), (0, 1, 1, 0))
 check("age zero last", table.victim(3), 1)
+
+# landmarks relative to the window centre, Q7.4
+check("relative at the window centre", fm.relative_landmarks([(16 * 30, 16 * 15)], 20, 5), [(0, 0)])
+check("relative extremes", fm.relative_landmarks([(0, 2047)], 108, 0), [(-1888, 1887)])
+
+# landmark motion: sum of absolute steps, saturated, 0 for a new face
+table = fm.TrackTable()
+first = [(10, -20), (0, 0), (-5, 5), (100, 100), (-1888, 1887)]
+moved = [(13, -24), (-2, 1), (-5, 5), (100, 99), (-1888, 1887)]
+check("motion of a new face", table.update(1, 0, 500, 500, first), (0, 1, 1, 0))
+check("motion of a matched face", table.update(2, 0, 503, 498, moved), (0, 0, 2, 3 + 4 + 2 + 1 + 1))
+check("motion against the stored landmarks", table.update(3, 0, 503, 498, first), (0, 0, 3, 11))
+check("motion of an unchanged face", table.update(4, 0, 503, 498, first), (0, 0, 4, 0))
+check("motion 511", fm.landmark_motion(still, [(255, -256)] + [(0, 0)] * 4), 511)
+check("motion saturates", fm.landmark_motion(still, [(256, -256)] + [(0, 0)] * 4), 511)
+check("motion at full range", fm.landmark_motion([(-1888, -1888)] * 5, [(1887, 1887)] * 5), 511)
+check("motion below 511", fm.landmark_motion(still, [(255, -255)] + [(0, 0)] * 4), 510)
+check("new face over an old entry", table.update(5, 1, 503, 498, moved), (1, 1, 1, 0))
 
 # tile-done and face record words
 job = fm.Job(11, 327, 180, 2)
@@ -193,12 +212,15 @@ record = fm.done_record(job, 3, 1, 40, 0x123456, 180, 4)
 check("done word 0", record.payload[0], 2 << 24 | 11 << 16 | 2 << 13 | 3 << 8 | 1)
 check("done word 1", record.payload[1], 327 | 180 << 10 | 4 << 20)
 check("done tag", record.words(1)[3], 1 << 30 | 3 << 27 | 0x123456)
-record = fm.face_record(job, 5, 1, 1, 347, 190, [(16, 32)] * 5, 2, 10, 0)
+record = fm.face_record(job, 5, 1, 1, 347, 190, [(16, 32)] * 5, 2, 10, 0, 0)
 check("face word 0", record.payload[0], 1 << 24 | 11 << 16 | 2 << 13 | 5 << 9 | 1 << 8 | 1)
 check("face word 1", record.payload[1], 347 | 190 << 11)
 check("face landmark", record.payload[2], 16 | 32 << 12)
 check("face word 7", record.payload[7], 2 | 10 << 4)
 check("face tag", record.words(2)[7], 2 << 30 | 7 << 27 | (2 | 10 << 4))
+record = fm.face_record(job, 5, 0, 2, 347, 190, [(16, 32)] * 5, 2, 10, 3, 511)
+check("face motion", record.payload[7], 2 | 10 << 4 | 3 << 11 | 511 << 18)
+check("face motion fits the payload", record.words(2)[7] >> 27, 2 << 3 | 7)
 
 # broadcast model write is claimed and forwarded
 beats = fm.node_write_packet(3, 900, [7, 8])

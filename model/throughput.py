@@ -26,7 +26,7 @@ WAVES_AHEAD = 2
 # landmark unit: node word read, pixel pair, compare; one node issue a cycle over the five trees
 LANDMARK_NODE = 7
 LANDMARK_LEAF = 3
-TRACK_UPDATE = 20
+TRACK_UPDATE = 23
 RECORD_WORDS = 8
 
 

@@ -172,6 +172,7 @@ module fde #(
     logic [3:0]                  rec_track;
     logic                        rec_new;
     logic [7:0]                  rec_hits;
+    logic [8:0]                  rec_motion;
     logic [10:0]                 rec_cx;
     logic [10:0]                 rec_cy;
     logic [3:0]                  rec_index;
@@ -566,6 +567,7 @@ module fde #(
         .rec_track         (rec_track),
         .rec_new           (rec_new),
         .rec_hits          (rec_hits),
+        .rec_motion        (rec_motion),
         .rec_cx            (rec_cx),
         .rec_cy            (rec_cy),
         .rec_index         (rec_index),
@@ -605,6 +607,7 @@ module fde #(
         .rec_track         (rec_track),
         .rec_new           (rec_new),
         .rec_hits          (rec_hits),
+        .rec_motion        (rec_motion),
         .rec_cx            (rec_cx),
         .rec_cy            (rec_cy),
         .rec_index         (rec_index),

@@ -1,7 +1,7 @@
 // Memory BIST. Once bist_en is high and the copy is idle, we quiet the functional enables, switch every SRAM to
 // its BIST port and run March C- with solid backgrounds over all eight macros at once, the 64-word track table
-// taking part only while the address is below 64. Each wrapper compares its own read data, and its error bit
-// sets the sticky fail bit of that SRAM two cycles after the read.
+// taking part only while the address is below 64. Each wrapper compares its own captured read data, and its
+// error bit sets the sticky fail bit of that SRAM three cycles after the read.
 module mbist (
     input  logic       clk,
     input  logic       rst_n,
@@ -37,7 +37,7 @@ module mbist (
     state_t     state;
     logic       enable_q;
     logic       marching;
-    logic       issued;
+    logic [1:0] issued;
     logic       drained;
 
     logic [2:0] element;
@@ -176,16 +176,17 @@ module mbist (
     end
 
     // results
-    // The error of a read comes two cycles after it, so the march ends once the port has been idle for two cycles.
+    // The error of a read comes three cycles after it, so the march ends once the port has been idle for three
+    // cycles.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            issued <= 1'b0;
+            issued <= 2'd0;
         end else begin
-            issued <= bist_men;
+            issued <= {issued[0], bist_men};
         end
     end
 
-    assign drained = (state == DRAIN) & ~bist_men & ~issued;
+    assign drained = (state == DRAIN) & ~bist_men & (issued == 2'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

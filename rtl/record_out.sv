@@ -18,6 +18,7 @@ module record_out #(
     input  logic [3:0]  rec_track,
     input  logic        rec_new,
     input  logic [7:0]  rec_hits,
+    input  logic [8:0]  rec_motion,
     input  logic [10:0] rec_cx,
     input  logic [10:0] rec_cy,
     input  logic [3:0]  rec_index,
@@ -50,7 +51,7 @@ module record_out #(
 
     // Payload bits that can be non-zero in some record kind
     typedef struct packed {
-        logic [17:0] word7;
+        logic [26:0] word7;
         logic [23:0] word6;
         logic [23:0] word5;
         logic [23:0] word4;
@@ -102,7 +103,7 @@ module record_out #(
         face_record.word4 = {rec_ly[35:24], rec_lx[35:24]};
         face_record.word5 = {rec_ly[47:36], rec_lx[47:36]};
         face_record.word6 = {rec_ly[59:48], rec_lx[59:48]};
-        face_record.word7 = {rec_wy, rec_wx, rec_index};
+        face_record.word7 = {rec_motion, rec_wy, rec_wx, rec_index};
     end
 
     // Tile-done record
@@ -150,7 +151,7 @@ module record_out #(
             3'd4:    payload = {3'd0, head_record.word4};
             3'd5:    payload = {3'd0, head_record.word5};
             3'd6:    payload = {3'd0, head_record.word6};
-            default: payload = {9'd0, head_record.word7};
+            default: payload = head_record.word7;
         endcase
     end
 

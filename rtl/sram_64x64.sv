@@ -19,8 +19,11 @@ module sram_64x64 (
 
     logic [63:0] dout;
     logic        read_q;
+    logic        bist_read;
     logic        bist_read_q;
     logic        bist_expect_q;
+    logic        bist_compare_q;
+    logic        bist_compare_expect_q;
 
     // macro
     RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
@@ -43,9 +46,11 @@ module sram_64x64 (
         .A_BIST_BM   ({64{1'b1}})
     );
 
-    // read capture
+    // read capture, for BIST reads too
+    assign bist_read = bist_mode & bist_men & bist_ren & ~bist_wen;
+
     always_ff @(posedge clk) begin
-        read_q <= cs & ~we & ~bist_quiet;
+        read_q <= (cs & ~we & ~bist_quiet) | bist_read;
     end
 
     always_ff @(posedge clk) begin
@@ -55,10 +60,14 @@ module sram_64x64 (
     end
 
     // BIST compare against the solid background
+    // We compare the capture register rather than the macro output, because a 64-bit compare behind the read
+    // access misses setup at the slow corner. The error therefore comes one cycle later.
     always_ff @(posedge clk) begin
-        bist_read_q   <= bist_mode & bist_men & bist_ren & ~bist_wen;
-        bist_expect_q <= bist_data;
-        bist_error    <= bist_read_q & (dout != {64{bist_expect_q}});
+        bist_read_q           <= bist_read;
+        bist_expect_q         <= bist_data;
+        bist_compare_q        <= bist_read_q;
+        bist_compare_expect_q <= bist_expect_q;
+        bist_error            <= bist_compare_q & (rdata != {64{bist_compare_expect_q}});
     end
 
 endmodule

@@ -1,7 +1,8 @@
 // The track table matches each refined face against the 16 tracks kept in the 64x64 SRAM and updates one of them.
 // For every face it reads the first word of all 16 entries, keeps the lowest matching entry and the oldest one,
-// picks the match, else the lowest invalid entry, else the oldest, and writes the entry's three words. The face
-// is then offered as a record, and the end token of the tile passes only once no face is left in the table.
+// and picks the match, else the lowest invalid entry, else the oldest. It then reads the chosen entry's stored
+// landmarks, writes the entry's three words and sums how far the landmarks moved against the window centre. The
+// face is then offered as a record, and the end token of the tile passes only once no face is left in the table.
 module track_table (
     input  logic        clk,
     input  logic        rst_n,
@@ -29,6 +30,7 @@ module track_table (
     output logic [3:0]  rec_track,
     output logic        rec_new,
     output logic [7:0]  rec_hits,
+    output logic [8:0]  rec_motion,
     output logic [10:0] rec_cx,
     output logic [10:0] rec_cy,
     output logic [3:0]  rec_index,
@@ -52,23 +54,28 @@ module track_table (
     output logic        bist_error
 );
 
-    localparam int ENTRIES = 16;
+    localparam int ENTRIES   = 16;
+    localparam int LANDMARKS = 5;
 
     localparam logic [10:0] CENTRE_OFFSET = 11'd10;
+    localparam logic [6:0]  WINDOW_CENTRE = 7'd10;
     localparam logic [11:0] MATCH_RANGE   = 12'd8;
+    localparam logic [15:0] MOTION_MAX    = 16'd511;
 
     typedef enum logic [2:0] {
         STATE_IDLE,
         STATE_SCAN,
         STATE_DRAIN,
         STATE_DECIDE,
+        STATE_FETCH,
         STATE_WRITE,
+        STATE_FINISH,
         STATE_OFFER
     } state_t;
 
     state_t      state;
     logic [3:0]  scan_entry;
-    logic [1:0]  write_word;
+    logic [1:0]  entry_word;
     logic [15:0] valid;
 
     logic        mem_cs;
@@ -83,6 +90,15 @@ module track_table (
     logic [3:0]  read_entry1;
     logic        read_valid2;
     logic [3:0]  read_entry2;
+
+    logic        fetch_valid0;
+    logic        fetch_y0;
+    logic        fetch_valid1;
+    logic        fetch_y1;
+    logic        fetch_valid2;
+    logic        fetch_y2;
+    logic        fetch_valid3;
+    logic        fetch_y3;
 
     logic        found;
     logic [3:0]  match_entry;
@@ -117,6 +133,17 @@ module track_table (
     logic        oldest_clock;
     logic [63:0] entry_word0;
 
+    logic [6:0]  centre_x;
+    logic [6:0]  centre_y;
+    logic [59:0] relative_x;
+    logic [59:0] relative_y;
+    logic [59:0] relative_fetched;
+    logic [11:0] distance [LANDMARKS];
+    logic [14:0] distance_sum;
+    logic [14:0] motion_x;
+    logic [15:0] motion_total;
+    logic        distance_clock;
+
     // Pass-through of the face held by the landmark unit
     assign rec_index = face_index;
     assign rec_wx    = face_wx;
@@ -150,12 +177,24 @@ module track_table (
         rec_cy <= 11'(job_y) + 11'(face_wy) + CENTRE_OFFSET;
     end
 
+    // Landmarks from the window centre, signed Q7.4, which always fit in 12 bits
+    assign centre_x = face_wx + WINDOW_CENTRE;
+    assign centre_y = face_wy + WINDOW_CENTRE;
+
+    always_ff @(posedge centre_clock) begin
+        for (int k = 0; k < LANDMARKS; k++) begin
+            relative_x[12 * k +: 12] <= face_lx[12 * k +: 12] - {1'b0, centre_x, 4'd0};
+            relative_y[12 * k +: 12] <= face_ly[12 * k +: 12] - {1'b0, centre_y, 4'd0};
+        end
+    end
+
     // Sequencer
+    // The stored landmarks are fetched before the entry is written, because the write replaces them.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state      <= STATE_IDLE;
             scan_entry <= 4'd0;
-            write_word <= 2'd0;
+            entry_word <= 2'd0;
             rec_valid  <= 1'b0;
         end else begin
             case (state)
@@ -177,15 +216,26 @@ module track_table (
                     end
                 end
                 STATE_DECIDE: begin
-                    write_word <= 2'd0;
-                    state      <= STATE_WRITE;
+                    entry_word <= 2'd1;
+                    state      <= STATE_FETCH;
+                end
+                STATE_FETCH: begin
+                    if (entry_word == 2'd2) begin
+                        entry_word <= 2'd0;
+                        state      <= STATE_WRITE;
+                    end else begin
+                        entry_word <= entry_word + 2'd1;
+                    end
                 end
                 STATE_WRITE: begin
-                    write_word <= write_word + 2'd1;
-                    if (write_word == 2'd2) begin
-                        state     <= STATE_OFFER;
-                        rec_valid <= 1'b1;
+                    entry_word <= entry_word + 2'd1;
+                    if (entry_word == 2'd2) begin
+                        state <= STATE_FINISH;
                     end
+                end
+                STATE_FINISH: begin
+                    state     <= STATE_OFFER;
+                    rec_valid <= 1'b1;
                 end
                 default: begin
                     if (rec_ready) begin
@@ -200,29 +250,41 @@ module track_table (
     // SRAM requests
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            mem_cs      <= 1'b0;
-            mem_we      <= 1'b0;
-            read_valid0 <= 1'b0;
-            read_valid1 <= 1'b0;
-            read_valid2 <= 1'b0;
+            mem_cs       <= 1'b0;
+            mem_we       <= 1'b0;
+            read_valid0  <= 1'b0;
+            read_valid1  <= 1'b0;
+            read_valid2  <= 1'b0;
+            fetch_valid0 <= 1'b0;
+            fetch_valid1 <= 1'b0;
+            fetch_valid2 <= 1'b0;
+            fetch_valid3 <= 1'b0;
         end else begin
-            mem_cs      <= (state == STATE_SCAN) | (state == STATE_WRITE);
-            mem_we      <= (state == STATE_WRITE);
-            read_valid0 <= (state == STATE_SCAN);
-            read_valid1 <= read_valid0;
-            read_valid2 <= read_valid1;
+            mem_cs       <= (state == STATE_SCAN) | (state == STATE_FETCH) | (state == STATE_WRITE);
+            mem_we       <= (state == STATE_WRITE);
+            read_valid0  <= (state == STATE_SCAN);
+            read_valid1  <= read_valid0;
+            read_valid2  <= read_valid1;
+            fetch_valid0 <= (state == STATE_FETCH);
+            fetch_valid1 <= fetch_valid0;
+            fetch_valid2 <= fetch_valid1;
+            fetch_valid3 <= fetch_valid2;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (state == STATE_WRITE) begin
-            mem_addr <= {rec_track, write_word};
+        if (state == STATE_FETCH || state == STATE_WRITE) begin
+            mem_addr <= {rec_track, entry_word};
         end else begin
             mem_addr <= {scan_entry, 2'd0};
         end
         read_entry0 <= scan_entry;
         read_entry1 <= read_entry0;
         read_entry2 <= read_entry1;
+        fetch_y0    <= (entry_word == 2'd2);
+        fetch_y1    <= fetch_y0;
+        fetch_y2    <= fetch_y1;
+        fetch_y3    <= fetch_y2;
     end
 
     // Entry words: status, landmark x, landmark y
@@ -231,8 +293,8 @@ module track_table (
     always_comb begin
         case (mem_addr[1:0])
             2'd0:    mem_wdata = entry_word0;
-            2'd1:    mem_wdata = {4'd0, face_lx};
-            default: mem_wdata = {4'd0, face_ly};
+            2'd1:    mem_wdata = {4'd0, relative_x};
+            default: mem_wdata = {4'd0, relative_y};
         endcase
     end
 
@@ -346,6 +408,54 @@ module track_table (
         rec_track <= chosen_entry;
         rec_new   <= ~found;
         rec_hits  <= chosen_hits;
+    end
+
+    // Landmark motion, x in one cycle and y in the next
+    assign relative_fetched = fetch_y2 ? relative_y : relative_x;
+
+    clock_gate u_distance_gate (
+        .clk         (clk),
+        .enable      (fetch_valid2),
+        .test_enable (scan_en),
+        .gated_clk   (distance_clock)
+    );
+
+    for (genvar k = 0; k < LANDMARKS; k++) begin : gen_distance
+        logic [11:0] stored;
+        logic [11:0] current;
+        logic [12:0] difference;
+
+        assign stored     = mem_rdata[12 * k +: 12];
+        assign current    = relative_fetched[12 * k +: 12];
+        assign difference = {current[11], current} - {stored[11], stored};
+
+        always_ff @(posedge distance_clock) begin
+            distance[k] <= difference[12] ? 12'(-difference) : difference[11:0];
+        end
+    end
+
+    always_comb begin
+        distance_sum = 15'd0;
+        for (int k = 0; k < LANDMARKS; k++) begin
+            distance_sum = distance_sum + 15'(distance[k]);
+        end
+    end
+
+    assign motion_total = {1'b0, motion_x} + {1'b0, distance_sum};
+
+    always_ff @(posedge clk) begin
+        if (fetch_valid3 && !fetch_y3) begin
+            motion_x <= distance_sum;
+        end
+        if (fetch_valid3 && fetch_y3) begin
+            if (!found) begin
+                rec_motion <= 9'd0;
+            end else if (motion_total > MOTION_MAX) begin
+                rec_motion <= MOTION_MAX[8:0];
+            end else begin
+                rec_motion <= motion_total[8:0];
+            end
+        end
     end
 
     // Valid bits
