@@ -1,5 +1,6 @@
 # Every port gets a buffer of its own, so that the chip sees the same cell behind each pin. A port that
 # meets a register, or a net that also runs inside, gets one between them. Diodes stay on the port's net.
+# Buffer and port net are held, because hold repair would otherwise put its delay cells between the two.
 proc is_repeater {master} {
     set cell [lindex [get_lib_cells */[$master getName]] 0]
     expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}
@@ -42,6 +43,7 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
     lappend buffered $name
 }
 global_connect
