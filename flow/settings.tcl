@@ -5,6 +5,9 @@
 set die_width 1903.20
 set die_height 1961.82
 set utilization 0.53
+# The last RTL changes after the outline was fixed may raise the start utilization a little. Beyond this
+# bound the outline must be derived again.
+set max_start_utilization 0.55
 set notch_depth 400.0
 set notch_height 480.0
 set link_channel 110.0

@@ -184,8 +184,15 @@ def check(design, settings, floorplan, sizes, check_chains):
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for n, c in design["components"].items() if n not in MACROS)
     start = (float(floorplan["cell_area_um2"]) + macro_area) / core
     target = float(settings["utilization"])
-    result.expect("utilization", abs(start - target) <= 0.005,
-                  f"{start:.3f} of {core:.0f} um2 from the synthesized cells, target {target}")
+    if "die_width" in settings:
+        # Once the outline is fixed, the start utilization follows the netlist, within the settings' bound.
+        bound = float(settings["max_start_utilization"])
+        result.expect("utilization", start <= bound,
+                      f"{start:.3f} of {core:.0f} um2 from the synthesized cells in the fixed outline, derived at "
+                      f"{target}, at most {bound}")
+    else:
+        result.expect("utilization", abs(start - target) <= 0.005,
+                      f"{start:.3f} of {core:.0f} um2 from the synthesized cells, target {target}")
     placed = (cell_area + macro_area) / core
     result.expect("placed utilization", placed <= 0.70, f"{placed:.3f} with scan flops and repair buffers")
 

@@ -1,7 +1,8 @@
-# settings of the bad case: as the flow's, with two scan chains and the fixed outline, which its die misses
+# settings of the bad case: as the flow's, with two scan chains, and a fixed outline and start bound that it misses
 set die_width 1903.20
 set die_height 1961.82
 set utilization 0.53
+set max_start_utilization 0.50
 set notch_depth 400.0
 set notch_height 480.0
 set link_channel 110.0
