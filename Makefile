@@ -6,6 +6,7 @@ include flow/flow.mk
 -include models/models.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 include scripts/density.mk
 
 SIGNOFF_CONFIG := signoff/fde.toml
@@ -19,6 +20,7 @@ help:
 	@echo "make equiv         the last layout netlist against the RTL"
 	@echo "make early         constraints and taps of the placed layout"
 	@echo "make model         the protocol models (outside CI)"
+	@echo "make handoff       the hand-off views of the final layout and its sign-off extraction"
 
 # reference model and generated cases
 model_check:

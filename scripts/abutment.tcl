@@ -1,28 +1,49 @@
-# Worst setup and hold of two abutted copies, flat, and the worst paths that cross the seam in each direction
+# Worst setup and hold of two abutted copies, flat: over all, inside each copy, and across the seam by link
 source scripts/timing_setup.tcl
+
+proc worst_path {check args} {
+    set delay [dict get {setup max hold min} $check]
+    set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        return "none"
+    }
+    set path [lindex $paths 0]
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    return "[format %.4f [get_property $path slack]] $from $to"
+}
 
 set out [open $::env(TIMING_OUT) w]
 puts $out "corner $corner"
-puts $out "slack setup [format %.4f [worst_slack -max]]"
-puts $out "slack hold [format %.4f [worst_slack -min]]"
+foreach check {setup hold} {
+    puts $out "pair $check [worst_path $check]"
+}
 
-# The north copy's south pins carry every path across the seam, outputs southward and inputs northward.
-foreach {direction pin_direction} {south output north input} {
-    set seam [get_pins -of_objects [get_cells u_north] -filter "direction == $pin_direction"]
-    set crossing {}
-    foreach pin $seam {
-        if {[regexp {/(dl_out_|ul_in_|rst_n_out|scan_out)} [get_full_name $pin]]} {
-            lappend crossing $pin
+# Paths inside a copy start and end at its own registers and macros.
+set clocked [all_registers -cells]
+foreach copy {u_north u_south} {
+    set own {}
+    foreach cell $clocked {
+        if {[string match $copy/* [get_full_name $cell]]} {
+            lappend own $cell
         }
     }
-    if {![llength $crossing]} continue
-    foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -through $crossing -path_delay $delay -group_path_count 1 -sort_by_slack]
-        if {![llength $paths]} continue
-        set path [lindex $paths 0]
-        set from [get_full_name [get_property $path startpoint]]
-        set to [get_full_name [get_property $path endpoint]]
-        puts $out "seam $check $direction [format %.4f [get_property $path slack]] $from $to"
+    foreach check {setup hold} {
+        puts $out "copy $copy $check [worst_path $check -from $own -to $own]"
+    }
+}
+
+# Every path across the seam passes a south pin of the north copy: the down-link and the reset chain
+# southward with the down-link credit northward, the up-link northward with its credit southward, and the
+# scan chains southward.
+set links {downlink {dl_out_*} uplink {ul_in_*} reset {rst_n_out} scan {scan_out*}}
+dict for {link pattern} $links {
+    set crossing [get_pins -quiet u_north/$pattern]
+    if {![llength $crossing]} {
+        continue
+    }
+    foreach check {setup hold} {
+        puts $out "seam $link $check [worst_path $check -through $crossing]"
     }
 }
 puts $out "end"

@@ -12,7 +12,7 @@ SRAM_MODELS := tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13
 # A missing file fails the check.
 need = @for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 
-.PHONY: own_checks own_checks_self_test views scan_shift scan_shift_self_test four_state four_state_netlist \
+.PHONY: own_checks own_checks_self_test scan_shift scan_shift_self_test four_state four_state_netlist \
 	four_state_self_test passthrough passthrough_self_test clock_tree_check clock_tree_check_self_test views_check \
 	views_check_self_test abstract_self_test abutment abutment_self_test utilization
 
@@ -86,7 +86,7 @@ endif
 CHECK_SPEF := $(sort $(filter-out estimate,$(foreach corner,$(CHECK_CORNERS),$(CHECK_SPEF_$(corner)))))
 spef_of = $(if $(filter estimate,$(CHECK_SPEF_$(1))),estimate,. $(CHECK_SPEF_$(1)))
 estimated = estimate
-FDE_HANDOFF ?= build/fde/views
+FDE_HANDOFF ?= build/fde/handoff
 
 # $(1) script, $(2) corner, $(3) DEF, $(4) parasitics, $(5) constraints, $(6) output and log without suffix,
 # $(7) netlists and $(8) their top in place of a DEF, $(9) a block's Liberty
@@ -113,70 +113,78 @@ clock_tree_check:
 clock_tree_check_self_test:
 	$(call clock_tree_run,$(CHECK_CASES)/clock_tree_bad/fde.def,estimated,$(CHECK_CASES)/clock_tree_bad/fde.sdc,$(CHECK_BUILD)/clock_tree_bad,$(CHECK_CASES)/clock_tree_bad/expected_misses.txt)
 
-# Liberty models at each corner, each from a session of its own, and the abstract, into FDE_HANDOFF:
-# $(1) DEF, $(2) parasitics of a corner by $(call ...,CORNER), $(3) mode constraints, $(4) work folder
-VIEWS_MODE ?= constraints/fde_func.sdc
+# Each model against the block in each mode, both timed with the same constraints, and the abstract against the
+# layout: $(1) DEF, $(2) netlist, $(3) parasitics of a corner by $(call ...,CORNER), $(4) modes, each with its
+# constraints in the variable $(5)_NAME, $(6) views folder, $(7) work folder, $(8) corners, $(9) options of the
+# abstract's check, $(10) misses that a bad input must give. Each mode is timed with ideal inputs, as the models
+# are written, and with the board's driving cell, as sign-off times the block.
+VIEWS_CONTEXTS := ideal driven
 
-define views_run
-	@mkdir -p $(FDE_HANDOFF) $(4)
-	python3 scripts/views.py constraints --mode $(3) --views-sdc $(4)/views.sdc --measure-sdc $(4)/measure.sdc
-	$(foreach corner,$(CHECK_CORNERS),$(call timing_run,scripts/views.tcl,$(corner),$(1),$(call $(2),$(corner)),$(4)/views.sdc,$(4)/$(corner)_views)
-	)
-	python3 scripts/abstract_outline.py --def $(1) --lef $(4)/slow_views.lef --out $(FDE_HANDOFF)/fde.lef
-endef
-
-views:
-	$(call need,$(CHECK_DEF) $(CHECK_SPEF))
-	$(call views_run,$(CHECK_DEF),spef_of,$(VIEWS_MODE),$(CHECK_BUILD)/views)
-
-# Each model against the block, both timed with the same constraints: $(1) DEF, $(2) netlist, $(3) parasitics,
-# $(4) mode constraints, $(5) views folder, $(6) work folder, $(7) corners, $(8) misses that a bad input must give
 define views_check_run
-	@mkdir -p $(6)
-	python3 scripts/views.py constraints --mode $(4) --views-sdc $(6)/views.sdc --measure-sdc $(6)/measure.sdc
-	python3 scripts/views.py wrapper --netlist $(2) --wrapper $(6)/wrapper.v
-	$(foreach corner,$(7),$(call timing_run,scripts/port_timing.tcl,$(corner),$(1),$(call $(3),$(corner)),$(6)/measure.sdc,$(6)/$(corner)_block)
-	$(call timing_run,scripts/port_timing.tcl,$(corner),,,$(6)/measure.sdc,$(6)/$(corner)_model,$(6)/wrapper.v,fde_model,$(5)/fde_$(corner).lib)
+	@mkdir -p $(7)
+	python3 scripts/views.py wrapper --netlist $(2) --wrapper $(7)/wrapper.v
+	$(foreach mode,$(4),python3 scripts/views.py constraints --mode $($(5)_$(mode)) --views-sdc $(7)/views_$(mode).sdc --measure-sdc $(7)/measure_$(mode)_ideal.sdc --driven-sdc $(7)/measure_$(mode)_driven.sdc
 	)
-	python3 scripts/views.py judge --views $(5) --def $(1) --work $(6) --corners "$(7)" $(if $(8),--expect $(8))
+	$(foreach corner,$(8),$(foreach mode,$(foreach base,$(4),$(VIEWS_CONTEXTS:%=$(base)_%)),$(call timing_run,scripts/port_timing.tcl,$(corner),$(1),$(call $(3),$(corner)),$(7)/measure_$(mode).sdc,$(7)/$(corner)_$(mode)_block)
+	$(call timing_run,scripts/port_timing.tcl,$(corner),,,$(7)/measure_$(mode).sdc,$(7)/$(corner)_$(mode)_model,$(7)/wrapper.v,fde_model,$(6)/fde_$(corner).lib)
+	))
+	python3 scripts/views.py judge --views $(6) --def $(1) --work $(7) --corners "$(8)" \
+		--modes "$(foreach base,$(4),$(VIEWS_CONTEXTS:%=$(base)_%))" $(9) $(if $(10),--expect $(10))
 endef
 
+MODE_SDC_func := constraints/fde_func.sdc
+MODE_SDC_shift := constraints/fde_shift.sdc
+LAYER_MAP := $(FDE_VIEWS)/sg13g2.map
+
+# The views of the hand-off against the final layout, with the hand-off's parasitics at each corner
 views_check:
-	$(call need,$(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF))
-	$(call views_check_run,$(CHECK_DEF),$(CHECK_NETLIST),spef_of,constraints/fde_func.sdc,$(FDE_HANDOFF),$(CHECK_BUILD)/views_check,$(CHECK_CORNERS))
+	$(call need,$(CHECK_DEF) $(CHECK_NETLIST) $(FDE_HANDOFF)/fde.gds $(FDE_HANDOFF)/MANIFEST \
+		$(CHECK_CORNERS:%=$(FDE_HANDOFF)/fde_%.spef))
+	$(call views_check_run,$(CHECK_DEF),$(CHECK_NETLIST),handoff_spef,func shift,MODE_SDC,$(FDE_HANDOFF),$(CHECK_BUILD)/views_check,$(CHECK_CORNERS),--gds $(FDE_HANDOFF)/fde.gds --layer-map $(LAYER_MAP) --manifest $(FDE_HANDOFF)/MANIFEST)
 
 # The bad input is a slow model of the small clocked layout whose setup at data_in was raised by 0.1 ns.
-views_check_self_test:
-	$(call views_check_run,$(CHECK_CASES)/clock_tree_bad/fde.def,$(CHECK_CASES)/clock_tree_bad/fde.v,estimated,$(CHECK_CASES)/clock_tree_bad/fde.sdc,$(CHECK_CASES)/views_check_bad,$(CHECK_BUILD)/views_check_bad,slow,$(CHECK_CASES)/views_check_bad/expected_misses.txt)
+BAD_SDC_func := $(CHECK_CASES)/clock_tree_bad/fde.sdc
 
-# The bad abstract lacks the outline of its die.
+views_check_self_test:
+	$(call views_check_run,$(CHECK_CASES)/clock_tree_bad/fde.def,$(CHECK_CASES)/clock_tree_bad/fde.v,estimated,func,BAD_SDC,$(CHECK_CASES)/views_check_bad,$(CHECK_BUILD)/views_check_bad,slow,,$(CHECK_CASES)/views_check_bad/expected_misses.txt)
+
+# The bad abstract of a small notched layout lacks the outline, has moved a pin, obstructs the notch and takes
+# the chip's layer. Its GDS is streamed from its DEF as the final GDS is.
 abstract_self_test:
 	@mkdir -p $(CHECK_BUILD)/abstract_bad
-	python3 scripts/views.py judge --views $(CHECK_CASES)/abstract_bad --def $(CHECK_CASES)/clock_tree_bad/fde.def \
-		--work $(CHECK_BUILD)/abstract_bad --corners "" --expect $(CHECK_CASES)/abstract_bad/expected_misses.txt
+	klayout -zz -rd def_file=$(CHECK_CASES)/abstract_bad/fde.def -rd gds_file=$(CHECK_BUILD)/abstract_bad/fde.gds \
+		-rd top=fde -rd technology=$(FDE_VIEWS)/sg13g2.lyt -rd layer_map=$(LAYER_MAP) \
+		-rd lef_files="$(FDE_VIEWS)/lef/sg13g2_tech.lef $(FDE_VIEWS)/lef/sg13g2_stdcell.lef" \
+		-rd cell_files="$(FDE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds" \
+		-r flow/gds.py > $(CHECK_BUILD)/abstract_bad/gds.log 2>&1
+	python3 scripts/views.py judge --views $(CHECK_CASES)/abstract_bad --def $(CHECK_CASES)/abstract_bad/fde.def \
+		--gds $(CHECK_BUILD)/abstract_bad/fde.gds --layer-map $(LAYER_MAP) --work $(CHECK_BUILD)/abstract_bad \
+		--corners "" --expect $(CHECK_CASES)/abstract_bad/expected_misses.txt
 
-# Two copies abutted north to south, timed flat with each copy's parasitics and none on the seam, where the pins
-# meet: $(1) block netlist, $(2) parasitics of a corner by $(call ...,CORNER), $(3) modes, $(4) their
-# constraints, $(5) work folder, $(6) misses that a bad input must give
+# Two copies abutted north to south with no logic between them, timed flat. The pair's parasitics are each
+# copy's under its instance, with each seam net joined where the pins meet: $(1) block netlist, $(2) the
+# block's parasitics of a corner by $(call ...,CORNER), or nothing, $(3) modes, $(4) their constraints,
+# $(5) work folder, $(6) misses that a bad input must give
 ABUTMENT_CORNERS := slow fast
-pair_spef_of = u_north $(CHECK_SPEF_$(1)) u_south $(CHECK_SPEF_$(1))
-no_parasitics =
+handoff_block_spef = $(FDE_HANDOFF)/fde_$(1).spef
 
 define abutment_run
 	@mkdir -p $(5)
 	python3 scripts/abutment.py top --netlist $(1) --top $(5)/fde_pair.v --modes $(3) --sdc $(4) --work $(5)
-	$(foreach mode,$(3),$(foreach corner,$(ABUTMENT_CORNERS),$(call timing_run,scripts/abutment.tcl,$(corner),,$(call $(2),$(corner)),$(5)/pair_$(mode).sdc,$(5)/$(mode)_$(corner),$(1) $(5)/fde_pair.v,fde_pair)
+	$(if $(2),$(foreach corner,$(ABUTMENT_CORNERS),python3 scripts/abutment.py parasitics --netlist $(1) --spef $(call $(2),$(corner)) --out $(5)/pair_$(corner).spef --work $(5)
+	))
+	$(foreach mode,$(3),$(foreach corner,$(ABUTMENT_CORNERS),$(call timing_run,scripts/abutment.tcl,$(corner),,$(if $(2),. $(5)/pair_$(corner).spef),$(5)/pair_$(mode).sdc,$(5)/$(mode)_$(corner),$(1) $(5)/fde_pair.v,fde_pair)
 	))
 	python3 scripts/abutment.py judge --modes $(3) --corners $(ABUTMENT_CORNERS) --work $(5) $(if $(6),--expect $(6))
 endef
 
 abutment:
-	$(call need,$(CHECK_NETLIST) $(CHECK_SPEF))
-	$(call abutment_run,$(CHECK_NETLIST),pair_spef_of,func shift,constraints/fde_func.sdc constraints/fde_shift.sdc,$(CHECK_BUILD)/abutment)
+	$(call need,$(CHECK_NETLIST) $(ABUTMENT_CORNERS:%=$(FDE_HANDOFF)/fde_%.spef))
+	$(call abutment_run,$(CHECK_NETLIST),handoff_block_spef,func shift,constraints/fde_func.sdc constraints/fde_shift.sdc,$(CHECK_BUILD)/abutment)
 
 # The bad input is a small block whose input register is clocked long after its output register.
 abutment_self_test:
-	$(call abutment_run,$(CHECK_CASES)/abutment_bad/fde.v,no_parasitics,func,$(CHECK_CASES)/abutment_bad/fde.sdc,$(CHECK_BUILD)/abutment_bad,$(CHECK_CASES)/abutment_bad/expected_misses.txt)
+	$(call abutment_run,$(CHECK_CASES)/abutment_bad/fde.v,,func,$(CHECK_CASES)/abutment_bad/fde.sdc,$(CHECK_BUILD)/abutment_bad,$(CHECK_CASES)/abutment_bad/expected_misses.txt)
 
 # Utilization over the notched core, by the floorplan check. That check counts every component as logic and
 # reads wiring points as pins, so it gets a copy of the layout without fill cells and wires.
@@ -191,7 +199,7 @@ utilization:
 # figures, and keeps its log.
 OWN_CHECKS := scan_shift four_state four_state_netlist passthrough clock_tree_check views_check abutment utilization
 OWN_SELF_TESTS := scan_shift_self_test four_state_self_test passthrough_self_test clock_tree_check_self_test \
-	views_check_self_test abstract_self_test abutment_self_test check_floorplan_self_test
+	views_check_self_test abstract_self_test abutment_self_test handoff_self_test check_floorplan_self_test
 
 define run_each
 	@mkdir -p $(CHECK_BUILD)
@@ -207,7 +215,7 @@ define run_each
 	echo "$(2): all of $(words $(1)) passed"
 endef
 
-own_checks: views
+own_checks: handoff
 	$(call run_each,$(OWN_CHECKS),own checks)
 
 # each check on its bad input, which it must fail on exactly the planted faults

@@ -1,5 +1,6 @@
 """Shared parts of the project's own checks."""
 
+import hashlib
 import os
 import re
 import sys
@@ -40,6 +41,14 @@ def run_status(log):
         return int(open(log + ".status").read().strip())
     except (OSError, ValueError):
         return None
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as text:
+        for block in iter(lambda: text.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def module_ports(netlist, top):
