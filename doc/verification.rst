@@ -31,6 +31,12 @@ reset monitor          ``rst_n_out`` two cycles behind the internal reset, credi
                        ``ul_in_credit``, and no unknown control output after reset.
 BIST driver            ``bist_done`` low within 8 edges of a falling ``bist_en``, and ``bist_fail`` clear while
                        no BIST has run since reset.
+refinement timer       In the faces run, word 0 of each face record leaves exactly D + 1 edges after word 0 of
+                       the previous face record of the same tile, with D = 31 R + 7 (2 when R = 0), as section
+                       Refinement timing of the specification gives. R is the tile-done record's landmark
+                       evaluations over 20 per face. A pair is timed only where neither word can have waited:
+                       from three edges before the first word 0 to the second, the bench's count of the copy's
+                       up-link credits stays at 3 or more and no word comes up from below.
 watchdog               A run that passes 600,000 edges fails.
 ====================== ==========================================================================================
 
@@ -94,7 +100,8 @@ review that each run covers.
    * - ``+test=faces``
      - manyfaces, tracks
      - 16 faces accepted and 9 dropped from a cluster and 21 single survivors, then tracks over frames 254, 255
-       and 1 at two levels, with the table full and entries replaced by age.
+       and 1 at two levels, with the table full and entries replaced by age. Matched faces carry a non-zero
+       landmark motion, and no face has a split pixel pair, so the refinement timer applies to every pair.
      - S2, S3
    * - ``+test=murphi`` and ``+test=murphi +seed=2``
      - none
@@ -104,16 +111,94 @@ review that each run covers.
        The drops after the last reset must be counted exactly, with cause bit 2 set.
      - R4, S1, S5, D1
 
-The requirements allow at most twelve runs, together under 40 s. The bench check of the sign-off run took 20.5 s.
+The requirements allow at most twelve runs, together under 40 s. In the sign-off run below the twelve runs took 4.6 s
+of simulation, and the bench check 30 s with its build.
+
+
+Monitors in the RTL
+===================
+
+Three rules of the design can't be seen at the pins, because breaking them changes no record. We check them with
+monitors that SystemVerilog ``bind`` places inside RTL units. The sign-off command does not let its bench reach inside
+the design (its design check fails on a ``bind``), so the design file's bench leaves the monitors out. They are
+compiled when the bench is built from ``tb/fde_bench.f``, the file list of the simulator, from which Verilator can
+build it as well. A netlist has no such units, so there the binds have no target. The simulator warns and runs the
+bench without them, and Verilator ignores them. Each run prints what the monitors checked, or that none is bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 45 25
+
+   * - Monitor
+     - Bound into
+     - Rule
+     - Reason
+   * - ``tile_bank_monitor``
+     - ``tile_store``
+     - A tile bank's A_MEN is high only in a cycle in which the bank arbiter grants a word of that bank
+       (``bank_read``) or a tile write writes one. A grant presents the granted word with A_WEN low, and a tile
+       write presents word {A[10:6], A[3:0]} with A_WEN high. Outside BIST every grant and every tile write
+       enables its bank. BIST uses the macro's own A_BIST_MEN, which the rule leaves alone.
+     - A read that no grant asked for only loads the bank's capture register, which nothing reads before the
+       next grant, so only the power changes, and with it the workload's activity that gives the power figure.
+   * - ``refinement_monitor``
+     - ``landmark_unit``
+     - Every face takes exactly D = 31 R + 7 cycles (2 when R = 0) from its ``PHASE_INIT`` cycle to its first
+       ``PHASE_OUTPUT`` cycle, as section Refinement timing of the specification gives, with R from the
+       tile-done record. The faces come in face order, one for each face found. A face in which a pixel request
+       waits for its grant (``px_req`` high, ``px_gnt`` low) has a split pair and is left out, except in the
+       faces run, whose cases have none and where it fails.
+     - A slower refinement changes no record and stays far inside the throughput goal. The refinement timer
+       sees it at the pins, but only in the faces run and not on the first face of a tile.
+   * - ``track_table_monitor``
+     - ``track_table``
+     - Between two tile-done records the track table macro is enabled in exactly 21 cycles for each face found,
+       3 of them writes: the reads of word 0 of all 16 entries and of words 1 and 2 of the chosen entry, and the
+       writes of its three words (section Tracks of the specification).
+     - Extra reads change no record, only the power.
+
+We saw each check fail on a copy of the RTL with one change, built with the bench of ``tb/fde_bench.f``. Without the
+change, all twelve runs pass in Verilator and in the simulator with the three monitors bound. The faces run then times
+51 faces in the landmark unit and 44 pairs of face records at the pins, and it checks 215,386 bank enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Change in the copy
+     - Check that fails
+     - Result in the faces run
+   * - ``tile_store``: ``select[1]`` stuck at 1
+     - tile bank monitor
+     - "bank 1 at edge 16: enabled with no grant and no tile write", in the workload run as well. The simulator
+       reports 91,356 such cycles, all on bank 1.
+   * - ``landmark_unit``: ``leaf_grant_child`` stuck at 0
+     - refinement monitor and refinement timer
+     - In the simulator all 51 faces take 39 cycles against 38, and 45 pairs of face records leave 40 edges
+       apart against 39. Verilator stops at the first, "word 0 of face 1 left 40 edges after face 0".
+   * - ``track_table``: ``state == STATE_FETCH`` stuck at 1 in ``mem_cs``
+     - track table monitor
+     - "enabled in 23197 cycles with 48 writes for 16 faces, expected 336 and 48", in both simulators. The
+       corners run gives 23,574 against 84.
+   * - ``track_table``: write enable held low for word 1, or for word 2
+     - record checker
+     - 11 face records differ in their landmark motion, for example 186 against 18 (word 1) and 302 against 18
+       (word 2).
 
 
 Reference model and cases
 =========================
 
 The reference model is described in the Alchiba-FDE reference model document. It is bit-exact on records, and
-``model/test_model.py`` runs its 80 hand-computed checks. ``model/gen_cases.py`` writes the nine cases of
+``model/test_model.py`` runs its 93 hand-computed checks. ``model/gen_cases.py`` writes the nine cases of
 ``tests/cases`` from fixed seeds for ``LANES`` = 3, and with ``--check`` it regenerates them and fails on any
 difference. CI runs both.
+
+The stored landmarks of the track table reach the records through the landmark motion in word 7 of a face record,
+so the cases must contain matched faces that moved. In the tracks case of the faces run 13 faces match an entry. 12
+of them have a non-zero motion, and 10 of those lie below the ceiling of 511 with both the x and the y half
+non-zero. The workload's 3 matched faces have motions 14, 90 and 41. We recomputed every motion from the case's face
+records with the formula of section Tracks of the specification, and all agree with the model.
 
 
 Protocol models
@@ -126,45 +211,66 @@ in crossed banks. ``make model`` runs them outside CI. What they cover and leave
 protocol models document.
 
 
-Results so far
-==============
+Results
+=======
 
-The runs below used the RTL and testbench of the commit that set ``LANES`` to 3, which have not changed since.
+The runs below used the RTL with the landmark motion in the face record and the BIST compare behind the capture
+register, the nine cases that ``model/gen_cases.py --check`` accepts, and the testbench with the refinement timer.
 
-====================== ================================================================= =======================
+====================== ================================================================= =========================
 Check                  Result                                                            Run
-====================== ================================================================= =======================
-testbench on the RTL   12 of 12 runs pass. The workload gives 0.6247 evaluations per     sign-off bench run
-                       lane per cycle in 151,651 cycles, against the goal of 0.4.
-coverage               98.8% of lines and 96.7% of branches, at least 90% of each.       sign-off function run
-mutants                29 of 30 caught (96.7%, at least 85%) and 18 of 20 control        sign-off function run
-                       mutants caught (90%, at least 70%), three survivors. One more
-                       was set aside by the command's rule, because it changes only an
-                       idle SRAM pin.
-equivalence            The netlist after global placement and scan stitching is proved   CI equivalence step
-                       equal to the RTL in the ``func`` mode, with ``scan_en`` held at
-                       0 and ``scan_out`` left out of both sides.
-testbench on netlists  not run yet
-====================== ================================================================= =======================
+====================== ================================================================= =========================
+testbench on the RTL   12 of 12 runs pass. The workload gives 0.6246 evaluations per     sign-off function run,
+                       lane per cycle in 151,657 cycles, against the goal of 0.4. The    ``build/signoff/``
+                       faces run times 44 pairs of face records.                         ``bench_mutants``
+coverage               98.8% of lines (1,778 of 1,799) and 96.8% of branches (662 of     sign-off function run
+                       684), at least 90% of each.
+mutants                28 of 30 caught (93.3%, at least 85%) and 20 of 20 control        sign-off function run
+                       mutants caught (100%, at least 70%), two survivors. One more
+                       was set aside by the command's rule (``u_mbist.bist_ren`` stuck
+                       at 1).
+design file and bench  14 of 14 items pass, the bench's forms included.                  sign-off design check,
+                                                                                         ``build/signoff/``
+                                                                                         ``verify_design``
+monitors in the RTL    12 of 12 runs pass with the three monitors bound, in Verilator    bench built from
+                       and in the simulator.                                             ``tb/fde_bench.f``
+====================== ================================================================= =========================
+
+The equivalence proof of the netlist after global placement and scan stitching (CI equivalence step, ``func`` mode,
+``scan_en`` held at 0, ``scan_out`` left out) was made on the RTL before these changes and has not been repeated.
 
 Surviving mutants
 -----------------
 
-Three mutants survive. They are listed weaknesses of the bench or of the specification, and no test catches them.
+Two mutants survive the function run. Both only add reads of an SRAM that nothing uses, and a monitor in the RTL
+catches each of them. The sign-off bench can't contain those monitors (section Monitors in the RTL), so the command
+still counts them as survivors.
 
-1. ``rtl/tile_store.sv``, ``select[1]`` stuck at 1. Bank 1 then reads in every cycle. The extra reads land in
-   its capture register, which nothing reads unless a grant asked for the word, so only the power changes, and
-   no functional test can see it.
-2. ``rtl/track_table.sv``, bit 0 of ``write_word`` stuck at 1 at the input of its increment. The entry update
-   steps from word 0 straight to word 2, so word 1 (the landmark x coordinates) is never written. No output reads
-   the stored landmarks back, so no test at the ports can see it. This is a weakness of the specification,
-   because the track table keeps landmarks that no record reports.
-3. ``rtl/landmark_unit.sv``, ``leaf_grant_child`` stuck off (``~leaf_request`` stuck at 0). A leaf read waits
-   one cycle more, so only the refinement time changes, and it stays within the margin of the throughput goal.
+1. ``rtl/tile_store.sv:34``, ``select[1]`` stuck at 1 (mutant 18). Bank 1 then reads in every cycle, and only the
+   power changes. Tried: the tile bank monitor, which fails every run from edge 16. In the simulator the SRAM model's
+   own rule fires as well ("unknown control or address while enabled"), because the bank is then enabled while its
+   address is unknown. Verilator has no unknown values, so the sign-off bench can't see it that way.
+2. ``rtl/track_table.sv:263``, ``state == STATE_FETCH`` stuck at 1 in the logic of ``mem_cs`` (mutant 7). The track
+   table macro then reads in every cycle outside its writes. Tried: the track table monitor, which counts 23,197
+   enabled cycles against 336 in the faces run.
 
-Not run yet
------------
+The earlier survivor in ``rtl/landmark_unit.sv``, ``leaf_grant_child`` stuck off (``~leaf_request`` stuck at 0), is
+now caught by the refinement timer in the faces run (mutant 99). The earlier survivor that skipped word 1 of a track
+entry was not drawn this time, because the track table's RTL has changed. Copies of the RTL that leave word 1 or
+word 2 unwritten fail the faces run (section Monitors in the RTL).
 
-The testbench has not run on the netlists. None of the project's own checks listed in the Alchiba-FDE
-specification, section Verification, has run yet, the scan shift simulation and the four-state simulation
-included. The reset monitor already fails any RTL run in which a control output is unknown after reset.
+Netlists
+--------
+
+The bench check of the sign-off command builds the bench with Verilator and runs its twelve runs on the RTL only. The
+command runs the bench on netlists in a check of its own (gatesim), every run on the synthesized and on the final
+netlist, from three random starts and from all ones. The function run above left gatesim out, and this document
+records no result of it.
+
+The project's own checks run three simulations on the final netlist, in the simulator. ``passthrough`` runs the
+bench's passthrough run with the netlist in place of the RTL and requires a least latency of 3 edges on both links.
+``scan_shift`` and ``four_state_netlist`` use benches of their own, which shift a sequence through the eight chains
+and look for unknown control outputs after reset, so the own checks run no other run of the bench on a netlist. Their
+first results, on an earlier netlist, are recorded in Own checks: first results. The pass-through latency was 3 and
+3 edges, every chain passed, and ``scan_out[6:2]`` stayed unknown after reset. The reset monitor also fails any RTL run in
+which a control output is unknown after reset.

@@ -21,6 +21,9 @@ rtl/fde.sv
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 tb/fde_bench_pkg.sv
+tb/tile_bank_monitor.sv
+tb/refinement_monitor.sv
+tb/track_table_monitor.sv
 tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
 tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
 tb/reset_model.sv

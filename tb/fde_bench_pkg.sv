@@ -32,6 +32,34 @@ package fde_bench_pkg;
         failures++;
     endfunction
 
+    // Monitors bound into the RTL's units, which a netlist does not have
+    int unsigned     bank_monitors     = 0;
+    longint unsigned bank_enables      = 0;
+    int unsigned     landmark_monitors = 0;
+    int unsigned     track_monitors    = 0;
+    longint unsigned track_enables     = 0;
+    longint unsigned track_writes      = 0;
+
+    // Each face reads word 0 of all 16 entries and words 1 and 2 of its own entry, then writes the three.
+    localparam int TRACK_READS_PER_FACE  = 18;
+    localparam int TRACK_WRITES_PER_FACE = 3;
+
+    // refinement times that the landmark unit's monitor measured, read at the tile-done record
+    typedef struct {
+        int unsigned     face;
+        longint unsigned cycles;
+        bit              waited;
+    } refinement_t;
+
+    refinement_t refinements [$];
+
+    // A face without a split pixel pair takes exactly this long from PHASE_INIT to PHASE_OUTPUT.
+    function automatic longint unsigned refinement_cycles(input int unsigned rounds);
+        if (rounds == 0)
+            return 2;
+        return 31 * rounds + 7;
+    endfunction
+
     // xorshift32, so that both simulators draw the same sequence from one seed. The state is passed by ref,
     // because one simulator lost the update of an inout argument whose actual was a module variable.
     function automatic int unsigned next_random(ref int unsigned state);

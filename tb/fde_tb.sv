@@ -204,12 +204,14 @@ module fde_tb;
     );
 
     record_checker u_records (
-        .clk     (clk),
-        .cycle   (cycle),
-        .window  (chip_window),
-        .copy_id (copy_id),
-        .valid   (ul_out_valid),
-        .data    (ul_out_data)
+        .clk          (clk),
+        .cycle        (cycle),
+        .window       (chip_window),
+        .copy_id      (copy_id),
+        .valid        (ul_out_valid),
+        .data         (ul_out_data),
+        .credit       (ul_out_credit),
+        .passed_valid (ul_in_valid)
     );
 
     // reset pins and BIST
@@ -642,11 +644,17 @@ module fde_tb;
         drain_links();
     endtask
 
+    // The cases of this run have no split pixel pair, so every face's refinement time is exact.
     task automatic test_faces();
         set_links(90, 90, 10);
+        u_records.refinement_exact = 1;
         run_case("manyfaces", 8);
         run_case("tracks", 8);
         drain_links();
+        if (u_records.face_gaps_checked == 0)
+            fail("faces: no pair of face records was timed at ul_out");
+        if (landmark_monitors > 0 && u_records.refinements_checked == 0)
+            fail("faces: no refinement was timed in the landmark unit");
     endtask
 
     // Mid-traffic reset, then one beat on each link in the first cycle the senders may send.
@@ -923,6 +931,18 @@ module fde_tb;
         endcase
 
         report_links();
+        $display("BENCH NOTE: refinement timed on %0d faces, %0d with a split pair left out, %0d face record gaps timed",
+                 u_records.refinements_checked, u_records.refinements_split, u_records.face_gaps_checked);
+        if (bank_monitors > 0)
+            $display("BENCH NOTE: %0d tile bank enables checked against the grants and tile writes", bank_enables);
+        else
+            $display("BENCH NOTE: no tile bank monitor bound");
+        if (landmark_monitors == 0)
+            $display("BENCH NOTE: no landmark unit monitor bound, refinement timed at ul_out only");
+        if (track_monitors > 0)
+            $display("BENCH NOTE: track table accesses checked at %0d tile-done records", u_records.track_tiles_checked);
+        else
+            $display("BENCH NOTE: no track table monitor bound");
         $display("BENCH NOTE: %0d records, %0d tiles, %0d faces, %0d error records (%0d drops), %0d edges",
                  u_records.records, u_records.tile_done_count, u_records.face_count, u_records.error_records,
                  u_records.drop_sum, cycle);
