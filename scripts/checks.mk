@@ -221,3 +221,28 @@ own_checks: handoff
 # each check on its bad input, which it must fail on exactly the planted faults
 own_checks_self_test:
 	$(call run_each,$(OWN_SELF_TESTS),own checks' self-tests)
+
+# The bench's twelve runs on the RTL with the monitors bound inside the design (tile banks, refinement timing,
+# track table), which the sign-off bench may not reach. Four runs go side by side.
+BENCH_WORK := $(CHECK_BUILD)/bench_monitors
+BENCH_RUNS := $(shell python3 scripts/bench_monitors.py runs | cut -d' ' -f1)
+bench_plusargs = $(shell python3 scripts/bench_monitors.py runs | grep '^$(1) ' | cut -d' ' -f2-)
+
+.PHONY: bench_monitors bench_monitors_self_test
+
+$(BENCH_WORK)/%.log: FORCE
+	@mkdir -p $(@D)
+	$(call simulate,tb/fde_bench.f,fde_tb,$(call bench_plusargs,$*) +period_ns=8.7,$@)
+
+bench_monitors:
+	@rm -rf $(BENCH_WORK)
+	-$(MAKE) --no-print-directory -j 4 $(addprefix $(BENCH_WORK)/,$(addsuffix .log,$(BENCH_RUNS)))
+	python3 scripts/bench_monitors.py judge --work $(BENCH_WORK)
+
+# The bad logs: one run ends in an assertion of the tile bank monitor, one has no log and one timed out.
+bench_monitors_self_test:
+	python3 scripts/bench_monitors.py judge --work $(CHECK_CASES)/bench_monitors_bad \
+		--expect $(CHECK_CASES)/bench_monitors_bad/expected_misses.txt
+
+OWN_CHECKS += bench_monitors
+OWN_SELF_TESTS += bench_monitors_self_test
