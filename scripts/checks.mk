@@ -246,3 +246,10 @@ bench_monitors_self_test:
 
 OWN_CHECKS += bench_monitors
 OWN_SELF_TESTS += bench_monitors_self_test
+
+# the ten worst setup endpoints of the functional mode at the slow corner, for the run records
+worst_paths:
+	$(call need,$(CHECK_DEF) $(CHECK_SPEF))
+	@mkdir -p $(CHECK_BUILD)/worst_paths
+	$(call timing_run,scripts/worst_paths.tcl,slow,$(CHECK_DEF),$(call spef_of,slow),constraints/fde_func.sdc,$(CHECK_BUILD)/worst_paths/func_slow)
+	@test "$$(cat $(CHECK_BUILD)/worst_paths/func_slow.log.status)" = 0 && head -10 $(CHECK_BUILD)/worst_paths/func_slow.txt

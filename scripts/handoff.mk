@@ -11,7 +11,7 @@ KIT_CORNER_typ := typ_1p20V_25C
 KIT_CORNER_fast := fast_1p32V_m40C
 handoff_spef = . $(FDE_HANDOFF)/fde_$(1).spef
 
-.PHONY: handoff handoff_self_test pin_table
+.PHONY: handoff handoff_views handoff_self_test pin_table
 
 # Views, parasitics and constraints of a layout and its sign-off run: $(1) DEF, $(2) netlist, $(3) GDS.
 # The models and the abstract are written from constraints without the board's driving cell and without case
@@ -39,8 +39,23 @@ define handoff_run
 		--work $(HANDOFF_BUILD) --corners "$(CHECK_CORNERS)" --modes "$(HANDOFF_MODES)"
 endef
 
-handoff:
-	$(call need,$(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_FINAL)/fde.gds $(HANDOFF_SIGNOFF)/report.json)
+# From a checkout, the layout is built first. Without a sign-off run of the final layout, the sign-off command's
+# timing group extracts it into a folder of its own, with the same extraction as a whole run.
+HANDOFF_EXTRACTION := build/signoff/fde_extraction
+
+handoff: $(if $(filter build/fde/final,$(CHECK_FINAL)),final)
+	$(call need,$(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_FINAL)/fde.gds)
+	@if python3 scripts/handoff.py extraction --def $(CHECK_DEF) --signoff $(HANDOFF_SIGNOFF) \
+			--corners "$(CHECK_CORNERS)" > /dev/null 2>&1; then \
+		$(MAKE) --no-print-directory handoff_views; \
+	else \
+		echo "handoff: no sign-off run of this layout in $(HANDOFF_SIGNOFF), extracting into $(HANDOFF_EXTRACTION)"; \
+		signoff run $(FDE_SIGNOFF_CONFIG) --only slack -j 8 --out $(HANDOFF_EXTRACTION) > /dev/null \
+			&& $(MAKE) --no-print-directory handoff_views HANDOFF_SIGNOFF=$(HANDOFF_EXTRACTION); \
+	fi
+
+handoff_views:
+	$(call need,$(HANDOFF_SIGNOFF)/report.json)
 	$(call handoff_run,$(CHECK_DEF),$(CHECK_NETLIST),$(CHECK_FINAL)/fde.gds)
 
 # The bad sign-off record was made on another DEF than the small layout's.
