@@ -11,4 +11,6 @@ Alchiba-FDE documents
   arbiter
 - `Alchiba-FDE verification <verification.rst>`_: the testbench and its runs, the models and the results so far
 - `Alchiba-FDE design review <design_review.rst>`_: findings, fixes and the runs that cover them
-- `Alchiba-FDE integration notes <integration.rst>`_: what the chip provides around the column
+- `Alchiba-FDE integration notes <integration.rst>`_: what the chip provides around the column, and the hand-off
+  views
+- `Alchiba-FDE pin table <pins_table.rst>`_: every pin with its side, offset and layer (generated from the layout)

@@ -13,9 +13,9 @@ The column
 ==========
 
 All three copies are placed in the same orientation (R0) at the same x, one die height apart. The die is 1,903.20 x
-1,961.82 um in run 07 of the layout runs, and its height is fixed only at RTL freeze, because it follows the
-synthesized cell area. The south edge of one copy is then the north edge of the next, and each north pin meets its
-partner on the same layer at the same x offset.
+1,961.82 um, fixed at RTL freeze. The south edge of one copy is then the north edge of the next, and each north pin
+meets its partner on the same layer at the same x offset. The pin table (Alchiba-FDE pin table) gives every pin
+with its side, offset along that side and layer, as the final layout places it.
 
 =========== ============ ==============================================================================
 Copy        ``copy_id``  Neighbours
@@ -95,12 +95,16 @@ column. The chip drives ``scan_in`` of the top copy and observes ``scan_out`` of
 ``clk`` and ``scan_en`` are on its west edge and must be driven for all three. The shift mode runs at 40 ns, and
 ``scan_en`` holds the internal reset inactive during shift.
 
+Every chain of a copy starts at its ``scan_in`` pin and ends on a register that the block resets (a down-link
+credit count next to the ``scan_out`` pins), so a copy's ``scan_out`` is 0 once reset has run and before any
+shift. In run 10 the chains hold 1,076 to 1,077 flops, so a chain of the column is 3,231 flops long at most.
+
 BIST
 ----
 
 Each copy has its own ``bist_en``, ``bist_done`` and ``bist_fail`` on its west edge, so the copies can be tested
 together or one at a time. The chip raises ``bist_en`` and holds it. A busy copy finishes its tile first. The chip
-waits for ``bist_done``, which rises 5,124 cycles after BIST takes effect, reads the eight ``bist_fail`` bits and
+waits for ``bist_done``, which rises 5,125 cycles after BIST takes effect, reads the eight ``bist_fail`` bits and
 lowers ``bist_en``. The copy takes packets again three cycles after it has sampled ``bist_en`` low. The links keep
 passing traffic during BIST, but packets for a copy in BIST are dropped and reported. BIST destroys the contents of
 every SRAM and invalidates the track table, so the model and the next tile must be sent again before the next start.
@@ -113,11 +117,34 @@ Clock
 -----
 
 ``clk`` enters at the middle of the west edge of each copy. The insertion delay from that pin to the block's
-registers and SRAM clock pins is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns. The chip must
-match its clock arrival at the scaler's link registers and at the chip's up-link receiver to this insertion delay.
-The block's flat run of two abutted copies drives both ``clk`` pins from one source with no skew between them.
-Any skew between the copies' ``clk`` pins comes out of the 0.1 ns hold margin that each copy keeps on its
-outputs, so the chip must keep it small and check the column in its own flat timing.
+registers and SRAM clock pins is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns. The routed block
+of run 10 has these figures, timed as the sign-off run times the block (its extraction, the board's driving cell on
+``clk``):
+
+========= ================= =========================== =====================
+Corner    Insertion delay   Mean arrival at registers   Skew over all sinks
+========= ================= =========================== =====================
+slow      1.827 ns          1.617 ns                    0.238 ns
+typical   1.173 ns          1.007 ns                    0.185 ns
+fast      0.817 ns          0.666 ns                    0.165 ns
+========= ================= =========================== =====================
+
+The chip must match its clock arrival at the scaler's link registers and at the chip's up-link receiver to the
+mean arrival, because the port budgets count from it (next section). The three copies have the same layout, so
+their insertion delays are equal when their ``clk`` pins are driven at the same time. Any skew between the copies'
+``clk`` pins comes out of the 0.1 ns hold margin that each copy keeps on its outputs, so the chip must keep it
+small and check the column in its own flat timing.
+
+Port budgets
+------------
+
+The budgets of every pin are in the Alchiba-FDE interface document, section Pins. They are external delays counted
+from the mean clock arrival at the block's port registers, with a ``sg13g2_buf_4`` driving every input and 20 fF on
+every output, a setup uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns and 5% on-chip variation. Every pin but
+``clk`` meets a ``sg13g2_buf_4`` of the block right behind it, so the load that the chip sees on an input is that
+buffer's input and the short net to it. The hand-off constraints (below) state the budgets for the chip's own
+timing. In the ``func`` mode the chip must hold ``scan_en`` at 0 by case analysis, because the Liberty models keep
+the scan arcs.
 
 Power
 -----
@@ -132,13 +159,14 @@ each rail every 200 um, VDD at y = 100 + 200k um and VSS at y = 200 + 200k um in
 points of the block's static IR-drop run.
 
 Static drop is at most 3% per rail over the two levels. The block takes 2% from the feed points to its cells and
-macros, and the chip has 1% from its supply to the feed points. A chip grid with fewer crossings than assumed
-needs a new IR run of the block with the chip's own feed points.
+macros, and the chip has 1% from its supply to the feed points. With the assumed feed points the sign-off run of
+run 10 measured a static drop of 0.152% on VDD and 0.110% on VSS at 78.4 mW on the frame workload at the typical corner. A chip grid with fewer
+crossings than assumed needs a new IR run of the block with the chip's own feed points.
 
 Outline, keep-outs and layers
 -----------------------------
 
-The die is a rectangle with a notch, 400 um deep and 480 um tall, cut from the middle of its east edge. In run 07 the
+The die is a rectangle with a notch, 400 um deep and 480 um tall, cut from the middle of its east edge. The
 notch spans x = 1,503.20 to 1,903.20 um and y = 740.91 to 1,220.91 um. The notch is outside the block: it has no rows,
 wires, straps or fill, and the scaler's line buffer can be placed there. No pin faces the notch or the east edge. The
 abstract LEF describes the notched outline.
@@ -155,3 +183,82 @@ Metal5           block power grid over the SRAMs (east to west)
 TopMetal1        block power grid and supply pins (north to south)
 TopMetal2        chip only, and the only layer the chip may use over the block
 ================ ==============================================================
+
+Metal fill and density
+----------------------
+
+The block ships without metal fill of its own. The kit's density deck on the final GDS of run 10 gives these
+densities over the block, against the kit's chip-level rules:
+
+================ ========== ======================
+Layer            Density    Kit rule
+================ ========== ======================
+Activ            31.3%      35% to 55%
+GatPoly          21.8%      at least 15%
+Metal1           26.4%      35% to 60%
+Metal2           16.6%      35% to 60%
+Metal3           19.8%      35% to 60%
+Metal4           21.4%      35% to 60%
+Metal5           10.4%      35% to 60%
+TopMetal1        9.0%       25% to 70%
+TopMetal2        0.0%       25% to 70%
+================ ========== ======================
+
+Every metal lies under the kit's minimum, so the chip's fill must reach into the block on Activ, GatPoly, Metal1
+to Metal5 and TopMetal1, everywhere but in the notch, and run on the merged GDS rather than on the abstract, whose
+obstructions cover those layers. TopMetal2 is the chip's. The block's timing was signed off without fill, so the
+fill's coupling on the block's wires is not in its figures. The chip should keep its fill the kit's fill spacing
+away from the block's wires and check the column's timing with fill extracted.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views from the final layout and the sign-off run's extraction into
+``build/fde/handoff``. None of them is committed, so each is built from a checkout.
+
+================== ===================================================================================
+File               Contents
+================== ===================================================================================
+fde.gds            the final layout, with the kit's SRAM and cell layouts
+fde.lef            abstract: the notched outline as a polygon, every pin with its layer and shape,
+                   obstructions on Metal1 to TopMetal1 over the die but the notch, TopMetal2 free
+fde_slow.lib,      Liberty models at the three corners, each written in a session with only its corner
+fde_typ.lib,       loaded, from constraints without a driving cell, with the setup, hold and
+fde_fast.lib       clock-to-output of every pin of the routed block
+fde.v              the post-layout netlist, fill cells included
+fde_slow.spef, ... the sign-off run's extraction at each corner
+fde_func.sdc,      the block's constraints for each mode, as the chip needs them to time the block flat
+fde_shift.sdc
+MANIFEST           the hashes of the files, the DEF they came from, and the clock figures above
+================== ===================================================================================
+
+The views check (``make views_check``) holds each Liberty model within 50 ps of the routed block at every pin and
+corner, and the abstract to the GDS. The abutment run (``make abutment``) times two copies joined north to south
+with no added logic, both modes, at the slow and fast corners. Results of run 10:
+
+========================================== =====================================================
+Check                                      Run 10
+========================================== =====================================================
+Liberty models against the block           within 5.3 ps (slow), 3.0 ps (typical), 1.8 ps (fast),
+                                           with the board's driver on every input
+Abstract against the GDS                   outline, 238 pins and their layers agree
+Two copies, setup across the seam          +4.98 ns (func, slow), +36.3 ns (shift, slow)
+Two copies, hold across the seam           +0.448 ns (down-link, fast), +1.236 ns (slow)
+Two copies, worst inside a copy            setup +0.815 ns (func, slow), hold +0.082 ns (fast)
+========================================== =====================================================
+
+The abutment run joins each seam net's two halves with no chip wire between them and drives both copies' ``clk``,
+``scan_en`` and ``bist_en`` from one point with no skew.
+
+What was not checked
+--------------------
+
+- Timing with the chip's metal fill, and the column's timing with the chip's own clock skew between the copies.
+- The column of three copies as a whole. The abutment run joins two, and the third seam is the same.
+- The chip's power grid. The static drop rests on the assumed TopMetal2 crossings above, and dynamic drop was not
+  run.
+- Antenna rules across the block's edge. The abstract carries no antenna values, so a chip net that enters the
+  block is checked only in the chip's own GDS with the kit's antenna deck.
+- The two mutants that change only SRAM enables are caught by the monitors inside the design but not by the
+  sign-off bench (Alchiba-FDE verification, section Surviving mutants).
+

@@ -11,11 +11,14 @@ surviving windows into at most 16 faces, refines five landmarks on each face, ma
 links in three cycles.
 
 The block runs on one clock, ``clk``, at 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C). It holds eight SRAM
-macros of the IHP SG13G2 kit and, with three tree lanes, 46,029 standard cells (Layout runs, run 07), against the
+macros of the IHP SG13G2 kit and, with three tree lanes, 47,977 standard cells (Layout runs, run 10), against the
 estimate of about 30,000 in the requirements. Section Detection schedule and throughput explains both the lane count
 and the size. One macro must close on its own and abut its twin north to south with no logic between them. The pins,
 records and cycle-level rules are given in the Alchiba-FDE interface document, and the chip's side in the Alchiba-FDE
 integration notes.
+
+The RTL is frozen at commit 0428342, and the outline with it (section Floorplan). A later change to the RTL needs
+a reason from a report, a review or a failing test, and a layout run of its own.
 
 
 Design
@@ -203,8 +206,10 @@ prints ``FIGURE evals_per_lane_cycle 0.6247``.
 Size
 ----
 
-At ``LANES`` = 3 the design is about 1.5 times the estimate of 30,000 cells. The synthesis of the layout flow
-gives 46,029 cells, 8,344 of them registers (Layout runs, run 07), under the ceiling of 60,000. Nothing was added
+At ``LANES`` = 3 the design is about 1.6 times the estimate of 30,000 cells. The synthesis of the layout flow
+gives 47,977 standard cells, 8,614 of them registers, for the frozen RTL (Layout runs, run 10), under the ceiling of 60,000.
+The last changes before freeze added 1,956 cells to the 46,021 of run 09, most of them for the landmark motion
+of the track table (section Tracks). Nothing was added
 to the design or left out of it to move the count. Most of the excess is multiplexing that the structure of the
 plan asks for. Every lane reads any node or leaf of either node file buffer through its own read port, and every
 requester of the crossbar picks its byte from the four 64-bit capture registers of the banks. In the trial
@@ -646,10 +651,12 @@ Outline
 
 The die is a rectangle with a notch cut from the middle of its east edge, 400 um deep and 480 um tall, where the
 scaler's line buffer steps in. The notch gets no rows, wires, straps or fill. The width follows from the macro
-columns, their halos and the channels. The height follows from the area, so that standard cells plus macros take
-53% of the core without its notch. The floorplan script derives both from the synthesized netlist and prints them.
-The figures below are those of run 07 (Layout runs), with the cell area that the synthesis of the layout flow
-reports before the scan swap. They change with the RTL until it is frozen, and the outline is fixed then.
+columns, their halos and the channels. The height was derived from the area, so that standard cells plus macros
+took 53% of the core without its notch, and the outline was fixed at RTL freeze at the die that this rule gave for
+the 46,021-cell netlist of runs 07 to 09: 1,903.20 x 1,961.82 um, a bounding box of 3,733,736 um2. The floorplan
+script now takes these figures as settings and prints the utilization of the netlist in them.
+The derivation below uses the cell area of run 07, as the synthesis of the layout flow reports it before the
+scan swap.
 Coordinates are die coordinates in um, with the origin at the south-west corner.
 
 ======================================= ================================================ ==================
@@ -675,9 +682,14 @@ core notch on the site and row grid     x from 1,500.96, y 737.10 to 1,224.72   
 utilization                             1.8633 / (1.89936 x 1.95426 - 0.40032 x 0.48762) 0.530
 ======================================= ================================================ ==================
 
-The cells fill 31.5% of the core area left beside the macros (0.7620 of 2.4154 mm2), before halos, which leaves
+The last RTL changes before freeze (the BIST compare behind the capture register and the landmark motion of the
+track table) brought the netlist to 47,977 cells and 0.7908 mm2 (run 10), so the frozen netlist starts at
+(0.7908 + 1.1012) / 3.5166 = 0.538 of the fixed outline's core, 0.8 points above the 53% that derived it. The
+floorplan check allows up to 0.55 in the fixed outline. Beyond that the outline would have to be derived again.
+
+The cells fill 32.7% of the core area left beside the macros (0.7908 of 2.4154 mm2), before halos, which leaves
 room for the hold cells and the buffers of the long link and crossbar wires. After the scan swap and repair,
-cells and macros take 0.55 of the core (run 07). With the plan's estimate of 0.63 mm2 of cells the same rule gave
+cells and macros take about 0.59 of the core. With the plan's estimate of 0.63 mm2 of cells the same rule gave
 a die 1,833.30 um tall, so the larger design costs about 130 um of height.
 
 Macros
@@ -690,8 +702,8 @@ high, and every macro has a halo of 10 um, which lies inside the channels. The w
 === ============== ============= ============= ========== ================== =======================
 Row West column    East column   Orientation   Lower y    Pins face          Capture registers
 === ============== ============= ============= ========== ================== =======================
-0   node store 0   node store 1  MX            1,704.78   north channel      node store, loader
-1   tile bank 0    tile bank 1   R0            1,493.10   central band       tile banks
+0   node store 0   node store 1  MX            1,674.54   north channel      node store, loader
+1   tile bank 0    tile bank 1   R0            1,462.86   central band       tile banks
 2   tile bank 2    tile bank 3   MX            275.94     central band       tile banks
 3   leaf store     track table   R0            64.26      south channel      leaf store, track table
 === ============== ============= ============= ========== ================== =======================
@@ -701,7 +713,8 @@ and 3, stand back to back, 20.34 um apart on the row grid. The instances are ``u
 ``u_tile_store.u_bankK.u_macro``, ``u_leaf_store.u_macro.u_macro`` and ``u_track_table.u_macro.u_macro``. The
 track table macro is 64.36 um tall, so the space above it in the east column of row 3 holds standard cells.
 
-The vertical sizes add up as follows. The edge channels are 60 um, rounded to whole rows.
+The vertical sizes add up as follows. The south channel is 60 um and the north channel 90 um, rounded to whole
+rows. The north channel is deeper because the node store buses run along it to the centre channel (run 08).
 
 =========================== ===================== ============================
 Region                      y                     Height (um)
@@ -709,15 +722,15 @@ Region                      y                     Height (um)
 core margin                 0 to 3.78             3.78
 south channel               3.78 to 64.26         60.48 (16 rows)
 rows 3 and 2                64.26 to 467.28       2 x 191.34 + 20.34
-central band                467.28 to 1,493.10    1,025.82
-rows 1 and 0                1,493.10 to 1,896.12  2 x 191.34 + 20.34
-north channel               1,896.12 to 1,958.04  61.92
+central band                467.28 to 1,462.86    995.58
+rows 1 and 0                1,462.86 to 1,865.88  2 x 191.34 + 20.34
+north channel               1,865.88 to 1,958.04  92.16
 core margin                 1,958.04 to 1,961.82  3.78
 =========================== ===================== ============================
 
 The central band holds the lanes and the node file at its centre, the arbiter between them and the bank pins, the
 crossbar, the sequencer, the landmark unit and the record logic. The plan expected a band of about 890 um, and the
-larger design makes it 1,026 um. The notch bites only into the east end of the band, about 270 um from the macros
+larger design makes it 996 um. The notch bites only into the east end of the band, about 270 um from the macros
 above and below it, away from the links and the lanes.
 
 The link channel, 110 um wide, runs the full height along the west edge beside the west column. The down-link and
@@ -796,6 +809,17 @@ east   none                                                                     
 
 A keep-out of 1 um along the north and south edges on Metal1 to Metal5, opened only over the pins, keeps the
 twin's metal at legal spacing across the seam. The core margin of 3.78 um keeps the rows' rails outside it.
+
+Every signal pin but ``clk`` meets a buffer of its own (``sg13g2_buf_4``) next to the pin, so that the chip sees
+the same cell behind each of the 235 pins and no register or long wire hangs on a pin. The buffers go in with the
+scan chains, after the first global placement, and the buffer and the net between it and its pin are held from
+then on, so that repair and hold fixing work only behind the buffer. The stage checks of placement and of the
+ECO fail on a pin without its buffer. Run 09 added such buffers to 66 pins by an ECO on the routed database. From
+run 10 on they come from placement, and the ECO stage takes only the last violations.
+
+Each of the eight scan chains ends on a register that the RTL resets, the nearest one to its ``scan_out`` pin
+among the down-link's credit counters, so that ``scan_out`` is known once reset has run. No SRAM capture register
+or node file word, which have no reset, drives a ``scan_out`` pin.
 
 
 Power

@@ -236,8 +236,10 @@ monitors in the RTL    12 of 12 runs pass with the three monitors bound, in Veri
                        and in the simulator.                                             ``tb/fde_bench.f``
 ====================== ================================================================= =========================
 
-The equivalence proof of the netlist after global placement and scan stitching (CI equivalence step, ``func`` mode,
-``scan_en`` held at 0, ``scan_out`` left out) was made on the RTL before these changes and has not been repeated.
+The whole sign-off run of run 10 (Layout runs), on the same RTL and bench, gave the same bench, coverage and mutant
+figures, ran the bench on the netlists (gatesim, below), and proved the final netlist equal to the synthesized one
+and the synthesized one to the RTL. The CI equivalence step proves the netlist after global placement and scan
+stitching equal to the RTL (``func`` mode, ``scan_en`` held at 0, ``scan_out`` left out) on every landing.
 
 Surviving mutants
 -----------------
@@ -264,13 +266,15 @@ Netlists
 
 The bench check of the sign-off command builds the bench with Verilator and runs its twelve runs on the RTL only. The
 command runs the bench on netlists in a check of its own (gatesim), every run on the synthesized and on the final
-netlist, from three random starts and from all ones. The function run above left gatesim out, and this document
-records no result of it.
+netlist, from three random starts and from all ones. The function run above left gatesim out. The whole sign-off
+run of run 10 ran it, and all 24 items passed: each of the twelve runs on the synthesized netlist and on the final
+netlist passed from all four starts.
 
 The project's own checks run three simulations on the final netlist, in the simulator. ``passthrough`` runs the
 bench's passthrough run with the netlist in place of the RTL and requires a least latency of 3 edges on both links.
 ``scan_shift`` and ``four_state_netlist`` use benches of their own, which shift a sequence through the eight chains
 and look for unknown control outputs after reset, so the own checks run no other run of the bench on a netlist. Their
-first results, on an earlier netlist, are recorded in Own checks: first results. The pass-through latency was 3 and
-3 edges, every chain passed, and ``scan_out[6:2]`` stayed unknown after reset. The reset monitor also fails any RTL run in
+first results, on the netlist of run 08, are recorded in Own checks: first results, where ``scan_out[6:2]`` stayed
+unknown after reset. On the final netlist of run 10 all three pass: the pass-through latency is 3 edges on both links,
+every chain of 1,076 or 1,077 flops passes the sequence, and no control output is unknown after reset. The reset monitor also fails any RTL run in
 which a control output is unknown after reset.

@@ -24,6 +24,7 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 07   `07_flow`_              RTL, 46,029 cells          placed   +0.160   0.000    -0.488   0      --    2,029,333 (55%)
 08   `08_first_pass`_        RTL, 46,021 cells          GDS      +0.118   0.000    +0.032   0      0     2,055,760 (55%)
 09   `09_port_buffers`_      RTL, 46,021 cells          ECO, GDS +0.118   0.000    +0.072   0      0     2,056,366 (55%)
+10   `10_freeze`_            frozen RTL, 47,977 cells   ECO, GDS +0.818   0.000    +0.082   0      0     2,091,486 (56%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -38,12 +39,14 @@ number of global-route edges short of tracks after the router's own extra passes
 .. _07_flow: 07_flow.rst
 .. _08_first_pass: 08_first_pass.rst
 .. _09_port_buffers: 09_port_buffers.rst
+.. _10_freeze: 10_freeze.rst
 
 Floorplan
 ---------
 
-The die follows from the measured area of synthesis, as ``flow/floorplan.tcl`` derives and prints it. For
-the netlist of runs 02 to 06:
+Up to run 09 the die followed from the measured area of synthesis, as ``flow/floorplan.tcl`` derived and
+printed it. From run 10 the outline is fixed at 1,903.20 x 1,961.82 um, and the script prints the utilization of
+the netlist in it (0.538 for the frozen netlist). For the netlist of runs 02 to 06 the derivation gave:
 
 ================================  ==============  ==================================================
 Figure                            Value           Derivation

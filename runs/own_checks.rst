@@ -1,8 +1,10 @@
 Own checks: first results
 =========================
 
-The project's own checks stand in ``scripts/checks.mk``. ``make own_checks`` writes the Liberty models and the
-abstract to ``build/fde/views`` and then runs every check on ``build/fde/final``, and
+This record keeps the first results of the project's own checks, on the layout of run 08. Their results on the
+frozen layout are in run 10 (``10_freeze.rst``), where every check passes. The checks stand in
+``scripts/checks.mk``. ``make own_checks`` now builds the hand-off views into ``build/fde/handoff``
+(``make handoff``) and then runs every check on ``build/fde/final``, and
 ``make own_checks_self_test`` runs each check on its bad input in ``tests/cases``, where it must miss exactly
 the planted faults. We built them on the placed database with a scratch clock tree and ran them on the first
 final layout once it existed. This record gives those first results.
