@@ -50,6 +50,22 @@ started=$SECONDS
 signoff_verdict build/ci/early.log make --no-print-directory early
 report early $? $((SECONDS - started))
 
+# the rest of the layout to GDS, then the own checks that run on it, side by side
+step final make --no-print-directory final
+checks=(four_state_netlist scan_shift passthrough clock_tree_check utilization bench_monitors)
+jobs=()
+for check in "${checks[@]}"; do
+    ( started=$SECONDS; make --no-print-directory "$check" CHECK_BUILD=build/ci/checks > "build/ci/$check.log" 2>&1
+      echo "$? $((SECONDS - started))" > "build/ci/$check.status" ) &
+    jobs+=($!)
+done
+step own_self_tests make --no-print-directory own_checks_self_test CHECK_BUILD=build/ci/self_tests
+wait "${jobs[@]}"
+for check in "${checks[@]}"; do
+    read -r status seconds < "build/ci/$check.status" || { status=1; seconds=0; }
+    report "$check" "$status" "$seconds"
+done
+
 wait $function_job
 report function $? $((SECONDS - started_function))
 
