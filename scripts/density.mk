@@ -1,6 +1,8 @@
 # Density of the final GDS by the kit's own density deck. The block ships without fill, so the figures say
 # how much the chip's fill must add over the block.
 DENSITY_BUILD := build/checks/density
+# The kit's decks run on the Python that carries its packages.
+PYTHON_EXE ?= /opt/eda/bin/python3
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 .PHONY: density density_self_test
