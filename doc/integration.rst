@@ -97,7 +97,7 @@ column. The chip drives ``scan_in`` of the top copy and observes ``scan_out`` of
 
 Every chain of a copy starts at its ``scan_in`` pin and ends on a register that the block resets (a down-link
 credit count next to the ``scan_out`` pins), so a copy's ``scan_out`` is 0 once reset has run and before any
-shift. In run 10 the chains hold 1,076 to 1,077 flops, so a chain of the column is 3,231 flops long at most.
+shift. In release 1.0 (runs 10 and 11) the chains hold 1,076 to 1,077 flops, so a chain of the column is 3,231 flops long at most.
 
 BIST
 ----
@@ -118,7 +118,7 @@ Clock
 
 ``clk`` enters at the middle of the west edge of each copy. The insertion delay from that pin to the block's
 registers and SRAM clock pins is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns. The routed block
-of run 10 has these figures, timed as the sign-off run times the block (its extraction, the board's driving cell on
+of release 1.0 (runs 10 and 11) has these figures, timed as the sign-off run times the block (its extraction, the board's driving cell on
 ``clk``):
 
 ========= ================= =========================== =====================
@@ -160,8 +160,9 @@ points of the block's static IR-drop run.
 
 Static drop is at most 3% per rail over the two levels. The block takes 2% from the feed points to its cells and
 macros, and the chip has 1% from its supply to the feed points. With the assumed feed points the sign-off run of
-run 10 measured a static drop of 0.152% on VDD and 0.110% on VSS at 78.4 mW on the frame workload at the typical corner. A chip grid with fewer
-crossings than assumed needs a new IR run of the block with the chip's own feed points.
+release 1.0 (run 11) measured a static drop of 0.152% on VDD and 0.110% on VSS at 78.4 mW on the frame workload at
+the typical corner. A chip grid with fewer crossings than assumed needs a new IR run of the block with the chip's
+own feed points.
 
 Outline, keep-outs and layers
 -----------------------------
@@ -187,7 +188,7 @@ TopMetal2        chip only, and the only layer the chip may use over the block
 Metal fill and density
 ----------------------
 
-The block ships without metal fill of its own. The kit's density deck on the final GDS of run 10 gives these
+The block ships without metal fill of its own. The kit's density deck on the final GDS of release 1.0 (runs 10 and 11) gives these
 densities over the block, against the kit's chip-level rules:
 
 ================ ========== ======================
@@ -234,7 +235,7 @@ MANIFEST           the hashes of the files, the DEF they came from, and the cloc
 
 The views check (``make views_check``) holds each Liberty model within 50 ps of the routed block at every pin and
 corner, and the abstract to the GDS. The abutment run (``make abutment``) times two copies joined north to south
-with no added logic, both modes, at the slow and fast corners. Results of run 10:
+with no added logic, both modes, at the slow and fast corners. Results of release 1.0 (runs 10 and 11):
 
 ========================================== =====================================================
 Check                                      Run 10

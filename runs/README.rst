@@ -25,6 +25,7 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 08   `08_first_pass`_        RTL, 46,021 cells          GDS      +0.118   0.000    +0.032   0      0     2,055,760 (55%)
 09   `09_port_buffers`_      RTL, 46,021 cells          ECO, GDS +0.118   0.000    +0.072   0      0     2,056,366 (55%)
 10   `10_freeze`_            frozen RTL, 47,977 cells   ECO, GDS +0.818   0.000    +0.082   0      0     2,091,486 (56%)
+11   `11_release`_           frozen RTL, 47,977 cells   ECO, GDS +0.818   0.000    +0.082   0      0     2,091,486 (56%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -40,6 +41,7 @@ number of global-route edges short of tracks after the router's own extra passes
 .. _08_first_pass: 08_first_pass.rst
 .. _09_port_buffers: 09_port_buffers.rst
 .. _10_freeze: 10_freeze.rst
+.. _11_release: 11_release.rst
 
 Floorplan
 ---------
