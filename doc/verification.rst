@@ -124,6 +124,9 @@ the design (its design check fails on a ``bind``), so the design file's bench le
 compiled when the bench is built from ``tb/fde_bench.f``, the file list of the simulator, from which Verilator can
 build it as well. A netlist has no such units, so there the binds have no target. The simulator warns and runs the
 bench without them, and Verilator ignores them. Each run prints what the monitors checked, or that none is bound.
+``make bench_monitors`` runs the twelve runs that way in the simulator. It is one of the own checks of
+``make signoff`` and a step of CI, and its bad input is a set of logs with an error line, a missing log and a
+time-out.
 
 .. list-table::
    :header-rows: 1

@@ -73,7 +73,7 @@ and the step that each one runs are listed in [tools/README.rst](tools/README.rs
 | `make ci` | the project's test command, as in CI (about 2 minutes on 15 cores) |
 | `make global_place`, `make detail_place` | synthesis and layout through global or detailed placement |
 | `make equiv` | equivalence of the last layout netlist with the RTL |
-| `make final`, `make signoff` | the layout to GDS; the whole sign-off, the own checks and the density report (about 35 minutes) |
+| `make final`, `make signoff` | the layout to GDS; the whole sign-off, the own checks and the density report (38 minutes in run 11) |
 | `make handoff` | the hand-off views of the final layout (GDS, abstract, Liberty and SPEF at three corners, netlist, SDC) |
 | `make density` | the kit's density deck on the final GDS |
 | `make own_checks` | the project's own checks on the final layout |
