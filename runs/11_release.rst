@@ -85,3 +85,18 @@ Thin margins
 
 Not checked here: metal fill and timing with it, and the chip's own feed points for the drop. The monitors bound
 inside the design ran in the simulator only.
+
+Release bars
+------------
+
+Once the pending list was empty (commit 309df1e, which changes nothing but that list), the sign-off command ran
+once more on the same clean clone and layout with ``--release`` and its own output folder. It passed, and its
+record check found all 16 figures within 2% of those that run 11 wrote::
+
+    PASS  drc          3 of 3 items passed, 609 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release the command leaves out the kit's extra DRC rules for a block of this size. Run 11 itself ran them,
+with the rest of the deck, and passed.

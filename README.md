@@ -16,7 +16,8 @@ leaf store and track table at the bottom, the link channel along the west edge a
 Release 1.0 is the block of commit 95706ff. `make signoff` from a clean checkout of that commit gave SIGNOFF PASS,
 and every one of the project's own checks and their self-tests passed on the same layout (run 11,
 `runs/11_release.rst`). The RTL is frozen at commit 0428342 and the outline is fixed at 1,903.20 x 1,961.82 um.
-`signoff/pending` is empty, so the block is signed off. The figures below are those of run 11, which repeats run
+`signoff/pending` is empty, so the block is signed off, and a further run of the sign-off command with the release
+bars (`--release`) on the same layout passed as well. The figures below are those of run 11, which repeats run
 10 (`runs/10_freeze.rst`) exactly: the same final DEF and the same recorded figures.
 
 ## Targets and results
