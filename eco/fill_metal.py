@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Metal1 to Metal5 fill of the routed block, by the kit's fill rules."""
+import argparse
+
+import klayout.db as db
+
+from fill_input import die_polygon
+
+# GDS layer, the fill's long side
+METALS = {
+    "Metal1": (8, "x"), "Metal2": (10, "y"), "Metal3": (30, "x"), "Metal4": (50, "y"), "Metal5": (67, "x"),
+}
+# The SRAMs draw their own Metal1 to Metal4, and the fill stays out of them there.
+SRAM_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
+
+# The kit's rules for metal fill: width 1 to 5 um (MnFil.a1, MnFil.a2), 0.42 um to other fill (MnFil.b) and
+# to drawn metal (MnFil.c). Tiles keep 0.45 um to each other, and the large squares keep more, so that open
+# ground stays under the kit's 75% local density limit.
+TO_METAL = 0.42
+GRID = 5
+SPACE = 0.45
+# squares for open ground, strips along the tracks, then small squares in what is left
+TILES = [(3.0, 3.0, 1.2), (3.0, 1.0, SPACE), (1.0, 1.0, SPACE)]
+
+
+def um(value):
+    return round(value * 1000)
+
+
+def fill_cell(layout, name, layer, width, height):
+    cell = layout.create_cell(name)
+    cell.shapes(layer).insert(db.Box(0, 0, um(width), um(height)))
+    return cell
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--top", default="fde")
+    parser.add_argument("--margin", type=float, required=True, help="um of no fill along the die edge")
+    parser.add_argument("--keepouts", help="file of 'LAYER x1 y1 x2 y2' lines in um")
+    parser.add_argument("--layer", action="append", help="only these layers")
+    parser.add_argument("--out", required=True, help="fill boxes, 'LAYER x1 y1 x2 y2' in nm a line")
+    args = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    die = db.Region(die_polygon(args.def_path)).sized(-um(args.margin))
+
+    srams = db.Region()
+    for inst in top.each_inst():
+        if inst.cell.name.startswith("RM_IHPSG13_1P_"):
+            srams.insert(inst.bbox())
+
+    keepouts = {}
+    if args.keepouts:
+        for line in open(args.keepouts):
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                keepouts.setdefault(fields[0], db.Region()).insert(db.Box(*[um(float(v)) for v in fields[1:5]]))
+
+    out = open(args.out, "w")
+    for name, (number, along) in METALS.items():
+        if args.layer and name not in args.layer:
+            continue
+        drawn = db.Region()
+        for datatype in (0, 2):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                drawn.insert(top.begin_shapes_rec(index))
+        allowed = die - drawn.sized(um(TO_METAL))
+        if name in SRAM_LAYERS:
+            allowed -= srams
+        allowed -= keepouts.get(name, db.Region())
+
+        # Each size is placed from several origins in turn, and the next size fills what is left.
+        target = layout.layer(number, 22)
+        free = allowed
+        for size, (length, width, space) in enumerate(TILES):
+            along_x = along == "x"
+            cell = fill_cell(layout, f"{name}_fill_{size}", target,
+                             length if along_x else width, width if along_x else length)
+            box = cell.bbox()
+            step_x = db.Vector(box.width() + um(space), 0)
+            step_y = db.Vector(0, box.height() + um(space))
+            top.fill_region_multi(free, cell.cell_index(), box, step_x, step_y,
+                                  db.Vector(um(SPACE), um(SPACE)), None, db.Box())
+            placed = db.Region(top.begin_shapes_rec(target))
+            free = allowed - placed.sized(um(SPACE))
+
+        count = 0
+        area = 0
+        for shape in db.Region(top.begin_shapes_rec(target)).each():
+            box = shape.bbox()
+            if any(value % GRID for value in (box.left, box.bottom, box.right, box.top)):
+                raise SystemExit(f"fill_metal: {name} fill {box} is off the 5 nm grid")
+            out.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
+            count += 1
+            area += box.area()
+        print(f"fill_metal: {name} {count} boxes, {area / 1e6:.0f} um2")
+    out.close()
+
+
+if __name__ == "__main__":
+    main()
