@@ -3,6 +3,7 @@ include tools/checks.mk
 
 CHECK_BUILD := build/checks
 CHECK_FINAL ?= build/fde/final
+HANDOFF_FILLED := build/fde/filled
 CHECK_NETLIST ?= $(CHECK_FINAL)/fde.v
 CHECK_DEF ?= $(CHECK_FINAL)/fde.def
 CHECK_CASES := tests/cases
@@ -71,13 +72,18 @@ passthrough_self_test:
 # Timing sessions read one corner each. The block's parasitics are a SPEF for each corner, or "estimate" to
 # take them from the placement while no routed layout exists. The layout writes one extraction, which then
 # serves every corner. CHECK_PARASITICS=signoff takes the sign-off run's extraction of each corner instead,
-# which is only right while that run's layout is still the final one.
+# which is only right while that run's layout is still the final one. CHECK_PARASITICS=filled takes our own
+# extraction of a filled layout, beside its DEF, and is the default for the filled layout.
 CHECK_CORNERS := slow typ fast
-CHECK_PARASITICS ?= layout
+CHECK_PARASITICS ?= $(if $(filter $(HANDOFF_FILLED),$(CHECK_FINAL)),filled,layout)
 ifeq ($(CHECK_PARASITICS),signoff)
 CHECK_SPEF_slow ?= build/signoff/fde/parasitics/slow_1p08V_125C.spef
 CHECK_SPEF_typ ?= build/signoff/fde/parasitics/typ_1p20V_25C.spef
 CHECK_SPEF_fast ?= build/signoff/fde/parasitics/fast_1p32V_m40C.spef
+else ifeq ($(CHECK_PARASITICS),filled)
+CHECK_SPEF_slow ?= $(CHECK_FINAL)/parasitics/slow.spef
+CHECK_SPEF_typ ?= $(CHECK_FINAL)/parasitics/typ.spef
+CHECK_SPEF_fast ?= $(CHECK_FINAL)/parasitics/fast.spef
 else
 CHECK_SPEF_slow ?= $(CHECK_FINAL)/fde.spef
 CHECK_SPEF_typ ?= $(CHECK_FINAL)/fde.spef
@@ -161,10 +167,10 @@ abstract_self_test:
 		--gds $(CHECK_BUILD)/abstract_bad/fde.gds --layer-map $(LAYER_MAP) --work $(CHECK_BUILD)/abstract_bad \
 		--corners "" --expect $(CHECK_CASES)/abstract_bad/expected_misses.txt
 
-# Two copies abutted north to south with no logic between them, timed flat. The pair's parasitics are each
-# copy's under its instance, with each seam net joined where the pins meet: $(1) block netlist, $(2) the
-# block's parasitics of a corner by $(call ...,CORNER), or nothing, $(3) modes, $(4) their constraints,
-# $(5) work folder, $(6) misses that a bad input must give
+# Two copies of the hand-off's netlist abutted north to south with no logic between them, timed flat. The pair's
+# parasitics are each copy's under its instance, with each seam net joined where the pins meet: $(1) block
+# netlist, $(2) the block's parasitics of a corner by $(call ...,CORNER), or nothing, $(3) modes, $(4) their
+# constraints, $(5) work folder, $(6) misses that a bad input must give
 ABUTMENT_CORNERS := slow fast
 handoff_block_spef = $(FDE_HANDOFF)/fde_$(1).spef
 
@@ -179,8 +185,9 @@ define abutment_run
 endef
 
 abutment:
-	$(call need,$(CHECK_NETLIST) $(ABUTMENT_CORNERS:%=$(FDE_HANDOFF)/fde_%.spef))
-	$(call abutment_run,$(CHECK_NETLIST),handoff_block_spef,func shift,constraints/fde_func.sdc constraints/fde_shift.sdc,$(CHECK_BUILD)/abutment)
+	$(call need,$(FDE_HANDOFF)/MANIFEST $(FDE_HANDOFF)/fde.v $(ABUTMENT_CORNERS:%=$(FDE_HANDOFF)/fde_%.spef))
+	@grep "^release \|^def \|^parasitics " $(FDE_HANDOFF)/MANIFEST
+	$(call abutment_run,$(FDE_HANDOFF)/fde.v,handoff_block_spef,func shift,constraints/fde_func.sdc constraints/fde_shift.sdc,$(CHECK_BUILD)/abutment)
 
 # The bad input is a small block whose input register is clocked long after its output register.
 abutment_self_test:
@@ -195,8 +202,8 @@ utilization:
 	python3 scripts/check_floorplan.py --def $(CHECK_BUILD)/utilization/fde.def --settings flow/settings.tcl \
 		--floorplan build/fde/reports/floorplan/floorplan.txt
 
-# Every check on the final layout, after its views are written. Each runs to its end, prints its misses and
-# figures, and keeps its log.
+# Every check on the layout in CHECK_FINAL, after the hand-off of its release is written. Each runs to its end,
+# prints its misses and figures, and keeps its log.
 OWN_CHECKS := scan_shift four_state four_state_netlist passthrough clock_tree_check views_check abutment utilization
 OWN_SELF_TESTS := scan_shift_self_test four_state_self_test passthrough_self_test clock_tree_check_self_test \
 	views_check_self_test abstract_self_test abutment_self_test handoff_self_test check_floorplan_self_test
@@ -215,7 +222,7 @@ define run_each
 	echo "$(2): all of $(words $(1)) passed"
 endef
 
-own_checks: handoff
+own_checks: $(if $(filter $(HANDOFF_FILLED),$(CHECK_FINAL)),handoff,handoff_1.0)
 	$(call run_each,$(OWN_CHECKS),own checks)
 
 # each check on its bad input, which it must fail on exactly the planted faults

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Hand-off views of fde for chip integration: the guard on the sign-off extraction, the constraints of each mode,
-and the record of what the views were written from."""
+"""Hand-off views of fde for chip integration: the guards on the extraction, the netlists, the constraints of each
+mode, and the record of what the views were written from."""
 
 import argparse
 import json
 import os
 import re
+import shutil
 import sys
 
 import checks_common as common
@@ -14,6 +15,70 @@ import views
 
 # file names of the kit's corners in the sign-off run's extraction
 KIT_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+# how our own extraction may model the metal fill
+FILL_MODELS = ("grounded", "floating")
+
+
+def def_fill(def_path):
+    """{layer: shapes} of the DEF's FILLS section."""
+    found, inside, layer = {}, False, None
+    with open(def_path) as text:
+        for line in text:
+            words = line.split()
+            if not inside:
+                inside = words[:1] == ["FILLS"]
+                continue
+            if words[:2] == ["END", "FILLS"]:
+                break
+            if words[:2] == ["-", "LAYER"] and len(words) > 2:
+                layer = words[2]
+            elif words[:2] == ["-", "VIA"]:
+                found["vias"] = found.get("vias", 0) + 1
+            if layer:
+                found[layer] = found.get(layer, 0) + words.count("RECT") + words.count("POLYGON")
+            if ";" in words:
+                layer = None
+    return found
+
+
+def gds_fill(gds, layer_properties):
+    """{layer: shapes} on the kit's fill layers of the GDS, all through its hierarchy."""
+    import klayout.db as db
+    names = {}
+    properties = open(layer_properties).read()
+    for name, number, datatype in re.findall(r"<name>(\w+)\.filler</name>\s*<source>(\d+)/(\d+)", properties):
+        names[(int(number), int(datatype))] = name
+    if not names:
+        raise ValueError(f"{layer_properties} names no fill layers")
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.cell("fde")
+    if top is None:
+        raise ValueError(f"{gds} has no cell fde")
+    found = {}
+    for (number, datatype), name in names.items():
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            count = db.Region(top.begin_shapes_rec(index)).count()
+            if count:
+                found[name] = count
+    return found
+
+
+def spef_faults(spef, older_than=None, newer_than=None):
+    """What is wrong with one corner's parasitics: missing, out of time, or of another design."""
+    if not os.path.exists(spef):
+        return [f"{spef} is missing"]
+    faults = []
+    if older_than and os.path.getmtime(spef) > os.path.getmtime(older_than):
+        faults.append(f"{spef} is newer than {older_than}")
+    if newer_than and os.path.getmtime(spef) < os.path.getmtime(newer_than):
+        faults.append(f"{spef} is older than {newer_than}")
+    with open(spef) as text:
+        head = text.read(4096)
+    if not re.search(r'^\*DESIGN\s+"fde"', head, re.M):
+        faults.append(f"{spef} is not of the design fde")
+    return faults
 
 
 def check_extraction(args):
@@ -37,20 +102,131 @@ def check_extraction(args):
 
     # The run empties its folder first and writes its report last.
     faults = []
-    written = os.path.getmtime(report_path)
     for corner in args.corners.split():
-        spef = os.path.join(args.signoff, "parasitics", f"{KIT_CORNERS[corner]}.spef")
-        if not os.path.exists(spef):
-            faults.append(f"{spef} is missing")
-            continue
-        if os.path.getmtime(spef) > written:
-            faults.append(f"{spef} is newer than the run's report")
-        with open(spef) as text:
-            head = text.read(4096)
-        if not re.search(r'^\*DESIGN\s+"fde"', head, re.M):
-            faults.append(f"{spef} is not of the design fde")
+        faults += spef_faults(os.path.join(args.signoff, "parasitics", f"{KIT_CORNERS[corner]}.spef"),
+                              older_than=report_path)
     result.expect("extraction parasitics", not faults,
                   "; ".join(faults) or f"{len(args.corners.split())} corners written by that run")
+
+    # The sign-off command extracts the same parasitics with and without the metal fill, so a filled layout
+    # takes our own extraction instead.
+    fill = def_fill(args.def_path)
+    result.expect("extraction fill", not fill,
+                  f"{args.def_path} has no metal fill" if not fill else
+                  f"{args.def_path} holds {sum(fill.values())} fill shapes, which the sign-off extraction leaves out")
+    return result.finish(args.expect)
+
+
+def check_own_extraction(args):
+    """Our own extraction with the fill belongs to this DEF: its record names the DEF's content and the fill's
+    model, and each corner's parasitics name the block and were written after the DEF."""
+    result = common.Checker("handoff")
+    source_path = os.path.join(args.parasitics, "source.json")
+    current = common.file_hash(args.def_path)
+    try:
+        source = json.load(open(source_path))
+        recorded, named, fill = source["def_sha256"], source["def"], source["fill"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        result.expect("own extraction source", False, f"{source_path} is unreadable or incomplete ({error})")
+        recorded = named = fill = None
+    if recorded is not None:
+        result.expect("own extraction source", recorded == current and fill in FILL_MODELS,
+                      f"{source_path} names {named} {str(recorded)[:12]} with the fill {fill}, "
+                      f"and {args.def_path} is {current[:12]}"
+                      + ("" if recorded == current else ", so the extraction was made on another layout")
+                      + ("" if fill in FILL_MODELS else f", and the fill must be one of {', '.join(FILL_MODELS)}"))
+
+    faults = []
+    for corner in args.corners.split():
+        faults += spef_faults(os.path.join(args.parasitics, f"{corner}.spef"), newer_than=args.def_path)
+    result.expect("own extraction parasitics", not faults,
+                  "; ".join(faults) or f"{len(args.corners.split())} corners extracted after the DEF was written")
+    return result.finish(args.expect)
+
+
+def physical_only(lefs):
+    """{master: physical only} of every macro in the LEF files. A cell whose pins are all supplies (fill, decap)
+    has no place in a netlist for timing or simulation."""
+    found = {}
+    for path in lefs:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            pins = re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", match.group(2), re.S | re.M)
+            found[match.group(1)] = not any(not re.search(r"\bUSE\s+(POWER|GROUND)\b", body) for _, body in pins)
+    return found
+
+
+# escaped names, comments and strings, then any other word, so that a ';' inside a name never ends a statement
+TOKEN = re.compile(r'\\\S+|//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\])*"|;|[^\s;\\/"(]+|\S', re.S)
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "tri", "assign", "supply0",
+            "supply1", "parameter", "localparam", "defparam"}
+
+
+def statements(text):
+    """(start, end, [(word, end of word)] of its first three words) of each statement of a netlist."""
+    start, words = 0, []
+    for match in TOKEN.finditer(text):
+        token = match.group()
+        if token.startswith(("//", "/*")):
+            continue
+        if token == ";" or (not words and token == "endmodule"):
+            yield start, match.end(), words
+            start, words = match.end(), []
+        elif len(words) < 3:
+            words.append((token, match.end()))
+    if words:
+        yield start, len(text), words
+
+
+def write_netlists(args):
+    """The physical netlist is the layout's, for LVS. The logical one leaves out the cells that have no signal
+    pin, for timing and simulation. Each cell left out must connect nothing, so that no net loses a load."""
+    result = common.Checker("handoff")
+    masters = physical_only(args.lef)
+    text = open(args.netlist).read()
+    modules = set(re.findall(r"^\s*module\s+(\S+?)\s*[(;#]", text, re.M))
+    kept, removed, unknown, connected, spans = 0, {}, {}, [], []
+    for start, end, words in statements(text):
+        if len(words) < 2 or words[0][0] in KEYWORDS:
+            continue
+        master, name = words[0][0], words[1][0]
+        if master not in masters and master not in modules:
+            unknown[master] = unknown.get(master, 0) + 1
+        if not masters.get(master):
+            kept += 1
+            continue
+        if re.sub(r"\s+", "", text[words[1][1]:end]) != "();":
+            connected.append(name)
+        removed[master] = removed.get(master, 0) + 1
+
+        # whole lines where the cell stands on lines of its own
+        line_start = text.rfind("\n", 0, words[0][1] - len(master)) + 1
+        line_end = text.find("\n", end)
+        line_end = len(text) if line_end < 0 else line_end + 1
+        if line_start >= start and not text[end:line_end].strip():
+            start, end = line_start, line_end
+        spans.append((start, end))
+    result.expect("netlist masters", not unknown,
+                  f"{kept + sum(removed.values())} cells of {len(masters)} masters in the LEF and {len(modules)} modules"
+                  + (f"; not in the LEF: {', '.join(f'{master} ({count})' for master, count in sorted(unknown.items()))}"
+                     if unknown else ""))
+    result.expect("netlist physical cells", not connected and kept > 0,
+                  f"{sum(removed.values())} cells without a signal pin left out ("
+                  + (", ".join(f"{master} {count}" for master, count in sorted(removed.items())) or "none")
+                  + f"), {kept} kept"
+                  + (f"; connected, so their nets would be left dangling: {', '.join(connected[:5])}" if connected else ""))
+
+    pieces, last = [], 0
+    for start, end in spans:
+        pieces.append(text[last:start])
+        last = end
+    pieces.append(text[last:])
+    with open(args.logical, "w") as out:
+        out.write("".join(pieces))
+    shutil.copyfile(args.netlist, args.physical)
+    if args.record:
+        with open(args.record, "w") as out:
+            json.dump({"removed": removed, "kept": kept}, out, indent=1)
     return result.finish(args.expect)
 
 
@@ -128,7 +304,7 @@ def finish(args):
     """Every view is there and its session ran; the record of the hand-off; the figures for the notes."""
     result = common.Checker("handoff")
     corners, modes = args.corners.split(), args.modes.split()
-    names = (["fde.gds", "fde.v", "fde.lef"] + [f"fde_{corner}.lib" for corner in corners]
+    names = (["fde.gds", "fde.v", "fde_physical.v", "fde.lef"] + [f"fde_{corner}.lib" for corner in corners]
              + [f"fde_{corner}.spef" for corner in corners] + [f"fde_{mode}.sdc" for mode in modes])
     missing = [name for name in names if not os.path.exists(os.path.join(args.handoff, name))]
     sessions = {f"{corner}_{kind}": common.run_status(os.path.join(args.work, f"{corner}_{kind}.log"))
@@ -139,14 +315,52 @@ def finish(args):
                   + (f", missing {' '.join(missing)}" if missing else "")
                   + (f", sessions failed: {' '.join(failed)}" if failed else ""))
 
-    # clock arrival at the block's sinks, from its clock pin
-    lines = ["# Hand-off of fde, written by scripts/handoff.py", f"def {args.def_path}",
-             f"def_sha256 {common.file_hash(args.def_path)}", f"signoff {args.signoff}"]
+    # what the views were written from
+    digest = common.file_hash(args.def_path)
+    lines = ["# Hand-off of fde, written by scripts/handoff.py", f"release {args.release}", f"def {args.def_path}",
+             f"def_sha256 {digest}", f"gds {args.gds}", f"gds_sha256 {common.file_hash(args.gds)}"]
+    try:
+        fill = gds_fill(args.gds, args.layer_properties)
+        drawn = def_fill(args.def_path)
+    except (OSError, ValueError, AttributeError) as error:
+        result.expect("fill", False, f"fill of {args.gds} unreadable ({error})")
+        fill, drawn = {}, {}
+    lines.append("fill " + (", ".join(f"{layer} {count}" for layer, count in fill.items()) + " shapes in the GDS"
+                            if fill else "none"))
+    if drawn:
+        lines.append("fill_def " + ", ".join(f"{layer} {count}" for layer, count in drawn.items())
+                     + " shapes in the DEF's FILLS section")
+    if args.parasitics_source == "filled":
+        try:
+            model = json.load(open(os.path.join(args.parasitics, "source.json")))["fill"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            result.expect("parasitics", False, f"no record of the own extraction ({error})")
+            model = "unknown"
+        lines.append(f"parasitics own extraction in {args.parasitics} with the fill {model}, because the "
+                     "sign-off command's extraction leaves the metal fill out")
+    else:
+        lines.append(f"parasitics the sign-off run's extraction in {args.signoff}/parasitics")
+    try:
+        record = json.load(open(os.path.join(args.work, "netlists.json")))
+        left_out = ", ".join(f"{master} {count}" for master, count in sorted(record["removed"].items()))
+        lines.append(f"netlist fde.v for timing and simulation, {record['kept']} cells, without the "
+                     f"{sum(record['removed'].values())} cells that have no signal pin ({left_out or 'none'})")
+        lines.append("netlist_physical fde_physical.v for LVS, every cell of the layout")
+    except (OSError, ValueError, KeyError) as error:
+        result.expect("netlists", False, f"no record of the netlists ({error})")
+
+    # The sign-off run's verdict counts only where that run records this DEF.
     try:
         report = json.load(open(os.path.join(args.signoff, "report.json")))
-    except (OSError, ValueError):
+    except (OSError, ValueError, TypeError):
         report = {}
-    lines.append(f"signoff_verdict {report.get('verdict', 'unknown')}")
+    if digest in report.get("inputs", {}).values():
+        lines += [f"signoff {args.signoff}", f"signoff_verdict {report.get('verdict', 'unknown')}"]
+    else:
+        lines.append(f"signoff none of this DEF in {args.signoff}")
+        report = {}
+
+    # clock arrival at the block's sinks, from its clock pin
     try:
         arrivals = read_clock(args.work, corners)
     except (OSError, ValueError) as error:
@@ -197,9 +411,19 @@ def finish(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=("extraction", "constraints", "finish"))
-    parser.add_argument("--def", dest="def_path", required=True, help="the final layout")
+    parser.add_argument("step", choices=("extraction", "own_extraction", "netlists", "constraints", "finish"))
+    parser.add_argument("--def", dest="def_path", help="the final layout")
+    parser.add_argument("--gds", help="the final layout's GDS")
     parser.add_argument("--signoff", help="the sign-off run's folder")
+    parser.add_argument("--parasitics", help="the folder of our own extraction")
+    parser.add_argument("--parasitics-source", choices=("signoff", "filled"), default="signoff")
+    parser.add_argument("--release", default="unnamed")
+    parser.add_argument("--layer-properties", help="the kit's layer properties, which name the fill layers")
+    parser.add_argument("--netlist", help="the layout's netlist")
+    parser.add_argument("--lef", nargs="+", default=[], help="the cells' and macros' abstracts")
+    parser.add_argument("--logical", help="the netlist without the cells that have no signal pin")
+    parser.add_argument("--physical", help="the netlist with every cell")
+    parser.add_argument("--record", help="what the netlists left out")
     parser.add_argument("--corners", default=" ".join(KIT_CORNERS))
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--mode", help="the mode's constraints")
@@ -209,8 +433,18 @@ def main():
     parser.add_argument("--constraints-corner", default="slow")
     parser.add_argument("--expect", help="misses that a bad input must give, and nothing else")
     args = parser.parse_args()
+    if args.step != "netlists" and not args.def_path:
+        parser.error(f"{args.step} needs --def")
+    if args.step == "netlists" and not (args.netlist and args.lef and args.logical and args.physical):
+        parser.error("netlists needs --netlist, --lef, --logical and --physical")
+    if args.step == "finish" and not (args.gds and args.layer_properties):
+        parser.error("finish needs --gds and --layer-properties")
     if args.step == "extraction":
         return check_extraction(args)
+    if args.step == "own_extraction":
+        return check_own_extraction(args)
+    if args.step == "netlists":
+        return write_netlists(args)
     if args.step == "constraints":
         return write_constraints(args)
     return finish(args)
