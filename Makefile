@@ -2,12 +2,17 @@
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
 
+# make signoff: release 1.0, then the filled block of release 1.1 and its own checks
+SIGNOFF_SCRIPTS ?= own_checks_self_test own_checks density filled_signoff
+
 include flow/flow.mk
 -include models/models.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/density.mk
+include scripts/seam.mk
+include eco/fill.mk
 
 SIGNOFF_CONFIG := signoff/fde.toml
 
@@ -20,7 +25,11 @@ help:
 	@echo "make equiv         the last layout netlist against the RTL"
 	@echo "make early         constraints and taps of the placed layout"
 	@echo "make model         the protocol models (outside CI)"
-	@echo "make handoff       the hand-off views of the final layout and its sign-off extraction"
+	@echo "make handoff       the hand-off views of release 1.1: the layout with metal fill and our own"
+	@echo "                   extraction of it, because the sign-off extraction leaves the fill out"
+	@echo "make handoff_1.0   the hand-off views of release 1.0: the final layout and its sign-off extraction"
+	@echo "                   Both write build/fde/handoff. The own checks take CHECK_FINAL=build/fde/filled"
+	@echo "                   for release 1.1 and build/fde/final, the default, for release 1.0."
 
 # reference model and generated cases
 model_check:

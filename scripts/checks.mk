@@ -202,11 +202,33 @@ utilization:
 	python3 scripts/check_floorplan.py --def $(CHECK_BUILD)/utilization/fde.def --settings flow/settings.tcl \
 		--floorplan build/fde/reports/floorplan/floorplan.txt
 
+# Setup and hold slack and the electrical limits in both modes at every corner: $(1) DEF, $(2) parasitics of a
+# corner by $(call ...,CORNER), $(3) modes, each with its constraints in $(4)_NAME, $(5) work folder, $(6) corners,
+# $(7) misses that a bad input must give
+define slack_run
+	@mkdir -p $(5)
+	$(foreach corner,$(6),$(foreach mode,$(3),$(call timing_run,scripts/timing_summary.tcl,$(corner),$(1),$(call $(2),$(corner)),$($(4)_$(mode)),$(5)/$(mode)_$(corner))
+	))
+	python3 scripts/slack_check.py --work $(5) --modes "$(3)" --corners "$(6)" $(if $(7),--expect $(7))
+endef
+
+slack_check:
+	$(call need,$(CHECK_DEF) $(CHECK_SPEF))
+	$(call slack_run,$(CHECK_DEF),spef_of,func shift,MODE_SDC,$(CHECK_BUILD)/slack_check,$(CHECK_CORNERS))
+
+# The bad input is the small clocked layout at a 0.2 ns period with a slew limit that no pin meets.
+BAD_SLACK_SDC_func := $(CHECK_CASES)/slack_check_bad/fde.sdc
+
+slack_check_self_test:
+	$(call slack_run,$(CHECK_CASES)/clock_tree_bad/fde.def,estimated,func,BAD_SLACK_SDC,$(CHECK_BUILD)/slack_check_bad,slow,$(CHECK_CASES)/slack_check_bad/expected_misses.txt)
+
 # Every check on the layout in CHECK_FINAL, after the hand-off of its release is written. Each runs to its end,
 # prints its misses and figures, and keeps its log.
-OWN_CHECKS := scan_shift four_state four_state_netlist passthrough clock_tree_check views_check abutment utilization
+OWN_CHECKS := scan_shift four_state four_state_netlist passthrough clock_tree_check slack_check views_check abutment \
+	utilization
 OWN_SELF_TESTS := scan_shift_self_test four_state_self_test passthrough_self_test clock_tree_check_self_test \
-	views_check_self_test abstract_self_test abutment_self_test handoff_self_test check_floorplan_self_test
+	views_check_self_test abstract_self_test abutment_self_test handoff_self_test check_floorplan_self_test \
+	slack_check_self_test
 
 define run_each
 	@mkdir -p $(CHECK_BUILD)
