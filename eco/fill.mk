@@ -14,7 +14,7 @@ FILL_MARGIN_FRONT := 1.1
 FILL_MARGIN_METAL := 1.0
 FILL_MARGIN_TOP := 3.0
 
-.PHONY: filled filled_extraction
+.PHONY: filled filled_extraction fill_only fill_only_self_test filled_signoff filled_checks
 
 filled: $(FILL_BUILD)/fde.def $(FILL_BUILD)/fde.gds $(FILL_BUILD)/fde.v
 filled_extraction: $(FILL_BUILD)/parasitics/source.json
@@ -94,3 +94,42 @@ $(FILL_BUILD)/parasitics/source.json: $(FILL_BUILD)/fde.odb
 		$(call layout_script,eco/fill_extract.tcl,$(FILL_BUILD)/logs/extraction) || { rm -f $@; exit 1; }
 	$(PYTHON_FILL) eco/fill_corners.py --spef $(@D)/extracted.spef --scales "$(FILL_CORNER_SCALES)" \
 		--def $(FILL_BUILD)/fde.def --out $(@D)
+
+$(FILL_BUILD)/fde.png: $(FILL_BUILD)/fde.def flow/picture.tcl
+	FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+		> $(FILL_BUILD)/logs/picture.log 2>&1
+
+# The filled DEF is the release 1.0 DEF with a FILLS section of boxes on the filled layers, and nothing else.
+fill_only:
+	$(call need,$(FDE_FINAL)/fde.def $(FILL_BUILD)/fde.def)
+	python3 scripts/fill_only.py --start $(FDE_FINAL)/fde.def --filled $(FILL_BUILD)/fde.def
+
+# The bad input has a wire cut short and a fill box on TopMetal2.
+fill_only_self_test:
+	python3 scripts/fill_only.py --start $(CHECK_CASES)/fill_only_bad/start.def \
+		--filled $(CHECK_CASES)/fill_only_bad/filled.def --expect $(CHECK_CASES)/fill_only_bad/expected_misses.txt
+
+OWN_SELF_TESTS += fill_only_self_test
+
+# Release 1.1 sign-off: the filled variant of the sign-off configuration, then the own checks on the filled
+# layout with our own extraction, into build/checks_1.1. The variant may end OPEN only on the rows of
+# signoff/pending, which the sign-off command holds to what fails.
+FILLED_SIGNOFF_CONFIG := signoff/fde-filled.toml
+FILLED_CHECKS := fill_only own_checks density seam_drc
+FILLED_CHECK_BUILD := build/checks_1.1
+FILLED_DENSITY := --strict --allow TopMetal2=TM2.c
+
+filled_signoff: filled filled_extraction
+	date +%s > $(FILL_BUILD)/logs/signoff.start
+	failed=""; signoff run $(FILLED_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS) || failed="signoff run"; \
+	$(MAKE) --no-print-directory filled_checks CHECK_FINAL=$(FILL_BUILD) CHECK_PARASITICS=filled \
+		CHECK_BUILD=$(FILLED_CHECK_BUILD) DENSITY_OPTIONS="$(FILLED_DENSITY)" || failed="$$failed, own checks"; \
+	if [ -n "$$failed" ]; then echo "release 1.1 failed: $$failed"; exit 1; fi
+
+filled_checks:
+	$(call run_each,$(FILLED_CHECKS),own checks of release 1.1)
+
+# Metal2 and its fill over the whole die, with the TopMetal1 straps, for the run records
+$(FILL_BUILD)/fill.png: $(FILL_BUILD)/fde.gds eco/fill_picture.py
+	klayout -zz -r eco/fill_picture.py -rd gds=$< -rd layers=$(FDE_VIEWS)/sg13g2.lyp -rd picture=$@ \
+		-rd "shown=10/0 10/22 126/0" -rd width=800 > $(FILL_BUILD)/logs/fill_picture.log 2>&1

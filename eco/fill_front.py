@@ -7,6 +7,7 @@ import klayout.db as db
 from fill_input import die_polygon
 
 ACTIV, GATPOLY, FILL = 1, 5, 22
+GRID = 5
 
 # Device layers may not be drawn over a cell, so the front-end fill goes only where no cell or SRAM is placed,
 # and keeps 1.1 um from every cell's outline. Each cell keeps its own Activ, GatPoly, Cont and NWell inside
@@ -37,8 +38,26 @@ def fill(layout, top, name, allowed, layer, tiles, space):
                               db.Vector(0, box.height() + um(space)), db.Vector(um(space), um(space)), None,
                               db.Box())
         free = allowed - db.Region(top.begin_shapes_rec(layer)).sized(um(space))
-    return db.Region(top.begin_shapes_rec(layer))
 
+    # Arrays from different origins can come closer than the spacing, and such pairs are taken out. The tiles
+    # are taken one by one, so that touching tiles can't merge and hide a pair.
+    placed = db.Region()
+    placed.merged_semantics = False
+    shapes = top.begin_shapes_rec(layer)
+    while not shapes.at_end():
+        placed.insert(shapes.shape().bbox().transformed(shapes.trans()))
+        shapes.next()
+    placed -= placed.interacting(placed.isolated_check(um(space)).polygons(1))
+    merged = placed.dup()
+    merged.merged_semantics = True
+    placed -= placed.interacting(merged.merged().interacting(placed, 2))
+    if not placed.isolated_check(um(space)).is_empty():
+        raise SystemExit(f"fill_front: {name} fill still closer than {space} um")
+    for box in placed.each():
+        bounds = box.bbox()
+        if any(value % GRID for value in (bounds.left, bounds.bottom, bounds.right, bounds.top)):
+            raise SystemExit(f"fill_front: {name} fill {bounds} is off the 5 nm grid")
+    return placed
 
 def main():
     parser = argparse.ArgumentParser()
@@ -60,16 +79,21 @@ def main():
     for shape in top.shapes(layout.layer(ACTIV, 0)).each():
         raise SystemExit(f"fill_front: Activ drawn in the top cell at {shape.bbox()}")
 
-    # the fill goes into a layout of its own, which the GDS step adds to the block
+    # The tiles are placed in a scratch layout, and the fill goes as plain boxes into a layout of its own, which
+    # the GDS step adds to the block.
+    work = db.Layout()
+    work.dbu = layout.dbu
+    work_top = work.create_cell(args.top)
+    allowed = die - cells.sized(um(TO_CELLS))
+    activ_fill = fill(work, work_top, "Activ", allowed, work.layer(ACTIV, FILL), ACTIV_TILES, ACTIV_SPACE)
+    allowed -= activ_fill.sized(um(POLY_TO_ACTIV))
+    poly_fill = fill(work, work_top, "GatPoly", allowed, work.layer(GATPOLY, FILL), POLY_TILES, POLY_SPACE)
+
     out = db.Layout()
     out.dbu = layout.dbu
     out_top = out.create_cell(args.top)
-    allowed = die - cells.sized(um(TO_CELLS))
-    activ_fill = fill(out, out_top, "Activ", allowed, out.layer(ACTIV, FILL), ACTIV_TILES, ACTIV_SPACE)
-    allowed -= activ_fill.sized(um(POLY_TO_ACTIV))
-    poly_fill = fill(out, out_top, "GatPoly", allowed, out.layer(GATPOLY, FILL), POLY_TILES, POLY_SPACE)
-
-    out_top.flatten(True)
+    out_top.shapes(out.layer(ACTIV, FILL)).insert(activ_fill)
+    out_top.shapes(out.layer(GATPOLY, FILL)).insert(poly_fill)
     out.write(args.out)
     for name, region in (("Activ", activ_fill), ("GatPoly", poly_fill)):
         print(f"fill_front: {name} {region.count()} boxes, {region.area() / 1e6:.0f} um2")

@@ -14,13 +14,15 @@ METALS = {
 SRAM_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 
 # The kit's rules for metal fill: width 1 to 5 um (MnFil.a1, MnFil.a2), 0.42 um to other fill (MnFil.b) and
-# to drawn metal (MnFil.c). Tiles keep 0.45 um to each other, and the large squares keep more, so that open
-# ground stays under the kit's 75% local density limit.
+# to drawn metal (MnFil.c). The tiles keep 0.45 um to each other.
 TO_METAL = 0.42
-GRID = 5
 SPACE = 0.45
-# squares for open ground, strips along the tracks, then small squares in what is left
-TILES = [(3.0, 3.0, 1.2), (3.0, 1.0, SPACE), (1.0, 1.0, SPACE)]
+GRID = 5
+# Squares for open ground come first, then strips along the tracks and small squares in what is left. The
+# squares keep 0.6 um apart, 69% of open ground, and 1.2 um on Metal5, which lies open over the SRAMs, so that
+# no 800 um window comes near the kit's 75% local limit (MnFil.k).
+SQUARE_SPACE = {"Metal5": 1.2}
+TILES = [(3.0, 3.0, None), (3.0, 1.0, SPACE), (2.0, 1.0, SPACE), (1.0, 1.0, SPACE)]
 
 
 def um(value):
@@ -79,6 +81,7 @@ def main():
         target = layout.layer(number, 22)
         free = allowed
         for size, (length, width, space) in enumerate(TILES):
+            space = space or SQUARE_SPACE.get(name, 0.6)
             along_x = along == "x"
             cell = fill_cell(layout, f"{name}_fill_{size}", target,
                              length if along_x else width, width if along_x else length)
@@ -90,16 +93,24 @@ def main():
             placed = db.Region(top.begin_shapes_rec(target))
             free = allowed - placed.sized(um(SPACE))
 
+        # Arrays placed from different origins can come closer than the tiles' spacing, so such pairs are
+        # taken out.
+        placed = db.Region(top.begin_shapes_rec(target))
+        close = placed.isolated_check(um(SPACE))
+        placed -= placed.interacting(close.polygons(1))
+        if not placed.isolated_check(um(SPACE)).is_empty():
+            raise SystemExit(f"fill_metal: {name} fill still closer than {SPACE} um")
+
         count = 0
         area = 0
-        for shape in db.Region(top.begin_shapes_rec(target)).each():
+        for shape in placed.each():
             box = shape.bbox()
-            if any(value % GRID for value in (box.left, box.bottom, box.right, box.top)):
-                raise SystemExit(f"fill_metal: {name} fill {box} is off the 5 nm grid")
+            if not shape.is_box() or any(value % GRID for value in (box.left, box.bottom, box.right, box.top)):
+                raise SystemExit(f"fill_metal: {name} fill {shape} is no box on the 5 nm grid")
             out.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
             count += 1
             area += box.area()
-        print(f"fill_metal: {name} {count} boxes, {area / 1e6:.0f} um2")
+        print(f"fill_metal: {name} {count} boxes, {area / 1e6:.0f} um2, {close.count()} close pairs taken out")
     out.close()
 
 

@@ -6,11 +6,14 @@ name = "fde-filled"
 def = "build/fde/filled/fde.def"
 gds = "build/fde/filled/fde.gds"
 
+# Fill goes onto Metal1 to TopMetal1, so those layers are left out of the list, and the unchanged wiring on them
+# shows in the figure nets_rerouted (0) and in the own check fill_only, which holds the filled DEF to the start
+# line by line outside its FILLS section. Every via layer and TopMetal2 must stay as they were.
 [frozen]
 start = "build/fde/final/fde.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-reason = "the ECO adds metal fill to the routed release 1.0 database and changes nothing else"
+layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2", "TopMetal2"]
+reason = "the ECO adds fill to the routed release 1.0 database and changes nothing else"
 
 [decks]
 density = true
