@@ -118,16 +118,22 @@ Clock
 
 ``clk`` enters at the middle of the west edge of each copy. The insertion delay from that pin to the block's
 registers and SRAM clock pins is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns. The routed block
-of release 1.0 (runs 10 and 11) has these figures, timed as the sign-off run times the block (its extraction, the board's driving cell on
-``clk``):
+has these figures, timed with the board's driving cell on ``clk``: release 1.0 with the sign-off run's extraction
+(runs 10, 11 and 13), release 1.1 with our own extraction, in which the fill is grounded (run 13):
 
-========= ================= =========================== =====================
-Corner    Insertion delay   Mean arrival at registers   Skew over all sinks
-========= ================= =========================== =====================
-slow      1.827 ns          1.617 ns                    0.238 ns
-typical   1.173 ns          1.007 ns                    0.185 ns
-fast      0.817 ns          0.666 ns                    0.165 ns
-========= ================= =========================== =====================
+========= ======= ================= =========================== =====================
+Corner    Release Insertion delay   Mean arrival at registers   Skew over all sinks
+========= ======= ================= =========================== =====================
+slow      1.0     1.827 ns          1.617 ns                    0.238 ns
+typical   1.0     1.173 ns          1.007 ns                    0.185 ns
+fast      1.0     0.817 ns          0.666 ns                    0.165 ns
+slow      1.1     1.956 ns          1.740 ns                    0.231 ns
+typical   1.1     1.280 ns          1.081 ns                    0.212 ns
+fast      1.1     0.885 ns          0.707 ns                    0.189 ns
+========= ======= ================= =========================== =====================
+
+The fill adds up to 129 ps to the insertion delay. Grounded fill bounds it from above, so the chip should budget
+the figures of release 1.1.
 
 The chip must match its clock arrival at the scaler's link registers and at the chip's up-link receiver to the
 mean arrival, because the port budgets count from it (next section). The three copies have the same layout, so
@@ -161,8 +167,10 @@ points of the block's static IR-drop run.
 Static drop is at most 3% per rail over the two levels. The block takes 2% from the feed points to its cells and
 macros, and the chip has 1% from its supply to the feed points. With the assumed feed points the sign-off run of
 release 1.0 (run 11) measured a static drop of 0.152% on VDD and 0.110% on VSS at 78.4 mW on the frame workload at
-the typical corner. A chip grid with fewer crossings than assumed needs a new IR run of the block with the chip's
-own feed points.
+the typical corner. The sign-off run of release 1.1 gives the same figures, because its extraction leaves the fill
+out. The fill adds at most 11.8% to the wire capacitance, so it adds at most 2.4 mW of switching power and raises
+the drop by at most 3% of itself (run 12). A chip grid with fewer crossings than assumed needs a new IR run of the
+block with the chip's own feed points.
 
 Outline, keep-outs and layers
 -----------------------------
@@ -188,65 +196,97 @@ TopMetal2        chip only, and the only layer the chip may use over the block
 Metal fill and density
 ----------------------
 
-The block ships without metal fill of its own. The kit's density deck on the final GDS of release 1.0 (runs 10 and 11) gives these
-densities over the block, against the kit's chip-level rules:
+Release 1.1 carries its own fill, so the chip places the block as a hard macro and fills only around it. The
+fill was added to the routed layout of release 1.0 by an ECO (``eco/fill.mk``), which changes nothing else. It
+covers the whole die but the notch:
 
-================ ========== ======================
-Layer            Density    Kit rule
-================ ========== ======================
-Activ            31.3%      35% to 55%
-GatPoly          21.8%      at least 15%
-Metal1           26.4%      35% to 60%
-Metal2           16.6%      35% to 60%
-Metal3           19.8%      35% to 60%
-Metal4           21.4%      35% to 60%
-Metal5           10.4%      35% to 60%
-TopMetal1        9.0%       25% to 70%
-TopMetal2        0.0%       25% to 70%
-================ ========== ======================
+================ ============================================================ ===============================
+Layer            Fill                                                         Distance kept from the die edge
+================ ============================================================ ===============================
+Activ, GatPoly   tiles of 1 to 3.4 um, only where no cell or SRAM is placed,  1.1 um
+                 1.1 um from every cell outline
+Metal1 to Metal5 tiles of 1 to 3 um, 0.42 um from other metal, 1 um from      1 um
+                 clock wires, outside the SRAMs on Metal1 to Metal4
+TopMetal1        the kit's own fill tool, 5 x 10 um tiles, 3 um from other    3 um
+                 TopMetal1
+TopMetal2        none                                                         --
+================ ============================================================ ===============================
 
-Every metal lies under the kit's minimum, so the chip's fill must reach into the block on Activ, GatPoly, Metal1
-to Metal5 and TopMetal1, everywhere but in the notch, and run on the merged GDS rather than on the abstract, whose
-obstructions cover those layers. TopMetal2 is the chip's. The block's timing was signed off without fill, so the
-fill's coupling on the block's wires is not in its figures. The chip should keep its fill the kit's fill spacing
-away from the block's wires and check the column's timing with fill extracted.
+Each edge distance is at least half the kit's spacing from that layer's fill to anything on the layer, and at
+least the full spacing to another layer's shapes, so two abutted copies are legal across the seam (the seam check,
+``make seam_drc``, runs the kit's deck on the seam of two filled copies) and the chip's own fill can come up to
+the edge. The kit's density deck gives, over the block's notched outline (release 1.0 in run 11, release 1.1 in
+run 13):
+
+================ ========== ========== ======================
+Layer            1.0        1.1        Kit rule
+================ ========== ========== ======================
+Activ            31.3%      35.4%      35% to 55%
+GatPoly          21.8%      23.0%      at least 15%
+Metal1           26.4%      46.4%      35% to 60%
+Metal2           16.6%      38.0%      35% to 60%
+Metal3           19.8%      40.2%      35% to 60%
+Metal4           21.4%      42.4%      35% to 60%
+Metal5           10.4%      45.5%      35% to 60%
+TopMetal1        9.0%       34.2%      25% to 70%
+TopMetal2        0.0%       0.0%       25% to 70%
+================ ========== ========== ======================
+
+Release 1.0's figures are over the bounding box, release 1.1's over the placement boundary that its GDS now
+carries, which leaves out the notch. The 800 um windows of the kit's local rules are met too. TopMetal2 is the
+chip's: its fill and straps over the block must bring it to the kit's 25%. Across the seam between two copies
+the block's fill keeps at least 2 um from the other copy's fill, and the chip needs nothing more there. Around the
+notch the chip's fill must keep the kit's spacing to the block's edge shapes.
+
+The fill is in the DEF and the database as well as in the GDS, so the extraction of the hand-off parasitics counts
+it (next section). Release 1.0 stays buildable: ``make final`` still gives its database and DEF byte for byte,
+and ``signoff/fde.toml`` still signs it off.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the final layout and the sign-off run's extraction into
-``build/fde/handoff``. None of them is committed, so each is built from a checkout.
+``make handoff`` builds the views of release 1.1 from the filled layout and our own extraction of it into
+``build/fde/handoff``, and ``make handoff_1.0`` those of release 1.0 from its final layout and the sign-off run's
+extraction. The sign-off command's extraction leaves metal fill out (run 12), so the parasitics of release 1.1
+come from our own extraction, which takes every fill shape as part of the ground net. Grounded fill couples more
+than floating fill, so the figures bound the fill's effect from above. None of the views is committed, so each is
+built from a checkout.
 
 ================== ===================================================================================
 File               Contents
 ================== ===================================================================================
-fde.gds            the final layout, with the kit's SRAM and cell layouts
+fde.gds            the filled layout, with the kit's SRAM and cell layouts
 fde.lef            abstract: the notched outline as a polygon, every pin with its layer and shape,
                    obstructions on Metal1 to TopMetal1 over the die but the notch, TopMetal2 free
 fde_slow.lib,      Liberty models at the three corners, each written in a session with only its corner
 fde_typ.lib,       loaded, from constraints without a driving cell, with the setup, hold and
 fde_fast.lib       clock-to-output of every pin of the routed block
-fde.v              the post-layout netlist, fill cells included
-fde_slow.spef, ... the sign-off run's extraction at each corner
+fde.v              the netlist for timing and simulation, without the cells that have no signal pin
+                   (the fill cells)
+fde_physical.v     every cell, fill cells included, for LVS
+fde_slow.spef, ... the extraction at each corner, with the fill in release 1.1
 fde_func.sdc,      the block's constraints for each mode, as the chip needs them to time the block flat
 fde_shift.sdc
-MANIFEST           the hashes of the files, the DEF they came from, and the clock figures above
+MANIFEST           the release, the hashes of the DEF, the GDS and every view, the fill by layer, the
+                   extraction and the clock figures above
 ================== ===================================================================================
 
 The views check (``make views_check``) holds each Liberty model within 50 ps of the routed block at every pin and
-corner, and the abstract to the GDS. The abutment run (``make abutment``) times two copies joined north to south
-with no added logic, both modes, at the slow and fast corners. Results of release 1.0 (runs 10 and 11):
+corner, and the abstract to the GDS. The abutment run (``make abutment``) times two copies of the hand-off netlist
+joined north to south with no added logic, both modes, at the slow and fast corners, each copy with the hand-off's
+parasitics. Results:
 
-========================================== =====================================================
-Check                                      Run 10
-========================================== =====================================================
-Liberty models against the block           within 5.3 ps (slow), 3.0 ps (typical), 1.8 ps (fast),
-                                           with the board's driver on every input
-Abstract against the GDS                   outline, 238 pins and their layers agree
-Two copies, setup across the seam          +4.98 ns (func, slow), +36.3 ns (shift, slow)
-Two copies, hold across the seam           +0.448 ns (down-link, fast), +1.236 ns (slow)
-Two copies, worst inside a copy            setup +0.815 ns (func, slow), hold +0.082 ns (fast)
-========================================== =====================================================
+========================================== =========================== ===========================
+Check                                      Release 1.0 (run 11)        Release 1.1 (run 13)
+========================================== =========================== ===========================
+Liberty models against the block           within 5.3 ps               within 5.3 ps
+Abstract against the GDS                   outline, 238 pins and       outline, 238 pins and
+                                           their layers agree          their layers agree
+Two copies, setup across the seam          +4.98 ns (func, slow)       +4.88 ns (func, slow)
+Two copies, hold across the seam           +0.448 ns (fast)            +0.444 ns (fast)
+Two copies, worst inside a copy            setup +0.815 ns, hold       setup +0.588 ns, hold
+                                           +0.082 ns (fast)            +0.091 ns (fast)
+========================================== =========================== ===========================
 
 The abutment run joins each seam net's two halves with no chip wire between them and drives both copies' ``clk``,
 ``scan_en`` and ``bist_en`` from one point with no skew.
@@ -254,7 +294,9 @@ The abutment run joins each seam net's two halves with no chip wire between them
 What was not checked
 --------------------
 
-- Timing with the chip's metal fill, and the column's timing with the chip's own clock skew between the copies.
+- Floating fill. Release 1.1 is timed with its fill grounded, which bounds the fill's coupling from above, and with
+  no fill in the sign-off run, which bounds it from below. The column's timing with the chip's own clock skew
+  between the copies and the chip's fill around the block was not run.
 - The column of three copies as a whole. The abutment run joins two, and the third seam is the same.
 - The chip's power grid. The static drop rests on the assumed TopMetal2 crossings above, and dynamic drop was not
   run.

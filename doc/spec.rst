@@ -851,6 +851,31 @@ feeds each rail only at these points and not over whole straps, and it must meet
 locked limit of 3%. No IR run has been made yet.
 
 
+Fill
+====
+
+Release 1.1 adds fill to the routed layout of release 1.0. It is an ECO on the release 1.0 database: the RTL and
+every script that builds that database stay as they are, and ``make filled`` adds the fill in ``build/fde/filled``.
+Nothing but fill changes, which the sign-off configuration ``signoff/fde-filled.toml`` holds in its [frozen]
+table and the own check ``fill_only`` holds line by line in the DEF.
+
+The fill meets the kit's density rules on every layer but TopMetal2, which is the chip's. Metal1 to Metal5 get
+tiles of 3 x 3, 3 x 1, 2 x 1 and 1 x 1 um, the strips along each layer's routing direction, 0.42 um from other
+metal and 0.45 um from each other. TopMetal1 gets the 5 x 10 um tiles of the kit's own fill tool. Activ and
+GatPoly get tiles only where no cell is placed, because the standard fill cells already draw both and a fill
+shape may not lie over a cell. The SRAMs draw their own Metal1 to Metal4, and no fill goes into them there.
+
+Fill slows every wire that it comes near, and the clock tree most, because it spreads the insertion delay
+between the port registers. Trials on the release 1.0 layout (run 12) set one clearance: metal fill keeps 1 um
+from clock wires on their own layer, the most that keeps Metal2 above the kit's 35%. The link channel and the SRAM
+read buses keep the kit's 0.42 um, because the fill took 11 ps from the input hold and 33 ps from the SRAM read
+path, far inside their margins.
+
+The sign-off command's extraction does not see fill. The block with fill is therefore timed with our own
+extraction, which treats each fill shape as part of the ground net and so bounds the fill's effect from above.
+The sign-off run of the filled layout (no fill in its extraction) bounds it from below.
+
+
 Timing budget
 =============
 
@@ -910,4 +935,7 @@ The project's own scripts cover what the sign-off command does not measure: a sc
 chain, a four-state simulation in which no control output is unknown after reset, flat timing of two abutted
 copies at the slow and fast corners, the Liberty-model check, the floorplan check (utilization over the notched
 core, pin sides and offsets, keep-outs, macro orientation, chains and routing layers), the clock tree check
-(insertion delay and skew over all sinks, port registers near the mean) and the pass-through latency check.
+(insertion delay and skew over all sinks, port registers near the mean), the slack check (both modes at every
+corner, with the fill's extraction for release 1.1), the pass-through latency check, and for the filled block the
+density deck, the seam check (the kit's DRC deck across the seam of two copies) and the check that only fill was
+added.

@@ -281,3 +281,31 @@ first results, on the netlist of run 08, are recorded in Own checks: first resul
 unknown after reset. On the final netlist of run 10 all three pass: the pass-through latency is 3 edges on both links,
 every chain of 1,076 or 1,077 flops passes the sequence, and no control output is unknown after reset. The reset monitor also fails any RTL run in
 which a control output is unknown after reset.
+
+The filled block
+----------------
+
+Release 1.1 adds fill to the layout and changes nothing else, so its function rests on the runs above. The
+sign-off run of the filled variant repeats gatesim, equiv and rtl on the same final netlist, and the own check
+``fill_only`` holds the filled DEF to the release 1.0 DEF line by line outside its fill. The own checks of release
+1.1 (``make filled_signoff``, into ``build/checks_1.1``) run on the filled layout with our own extraction of the
+fill, because the sign-off extraction leaves it out:
+
+==================== ====================================================================================
+Check                What it holds, and its bad input
+==================== ====================================================================================
+``slack_check``      setup and hold not negative and no slew, capacitance or fanout violation in both
+                     modes at the three corners. Bad input: the small clocked layout at a 0.2 ns period.
+``clock_tree_check`` insertion delay, skew and the port registers' spread, as for release 1.0.
+``density``          with ``--strict``, every rule of the kit's density deck but the TopMetal2 minimum.
+                     Bad input: a deck report with Metal2 under 35% and a window rule broken.
+``seam_drc``         the kit's DRC deck, main and extra rules, on a strip across the seam of two filled
+                     copies. Bad input: fill boxes at the north and south edges that break AFil.b,
+                     M2Fil.b, M2Fil.c and TM1Fil.c across the seam.
+``fill_only``        the filled DEF equals the release 1.0 DEF outside its FILLS section, whose boxes lie
+                     on Metal1 to TopMetal1 only. Bad input: a wire cut short and fill on TopMetal2.
+==================== ====================================================================================
+
+The views check and the abutment run take the hand-off of release 1.1, whose parasitics are the same
+extraction, so two filled copies are timed across the seam. The seam check reads only a band of 25 um on each
+side of the seam. It cannot see the density windows, the notch or a neighbour to the east or west.

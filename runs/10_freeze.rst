@@ -102,4 +102,4 @@ Not checked here
 The run was not made from a clean checkout (that is run 11). The monitors bound inside the design ran only in the
 simulator (``bench_monitors``), because the sign-off bench may not reach inside the design, so sign-off still
 counts their two mutants as survivors. Timing with metal fill was not run. The layout picture is
-``runs/layout.png``.
+``runs/10_layout.png``.

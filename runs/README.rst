@@ -26,10 +26,16 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 09   `09_port_buffers`_      RTL, 46,021 cells          ECO, GDS +0.118   0.000    +0.072   0      0     2,056,366 (55%)
 10   `10_freeze`_            frozen RTL, 47,977 cells   ECO, GDS +0.818   0.000    +0.082   0      0     2,091,486 (56%)
 11   `11_release`_           frozen RTL, 47,977 cells   ECO, GDS +0.818   0.000    +0.082   0      0     2,091,486 (56%)
+12   `12_fill`_              frozen RTL, 47,977 cells   fill     +0.591   0.000    +0.090   0      211   2,091,486 (56%)
+13   `13_release_1_1`_       frozen RTL, 47,977 cells   fill     +0.588   0.000    +0.091   0      1     2,091,486 (56%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
-number of global-route edges short of tracks after the router's own extra passes.
+number of global-route edges short of tracks after the router's own extra passes. Runs 12 and 13 add fill to the
+layout of run 11 and change nothing else. Their WNS and hold are timed with our own extraction, which counts the
+fill (grounded), because the sign-off extraction leaves it out and gives the figures of run 11. Their DRC column
+counts the kit's deck on the filled GDS: run 12 is trial C, and the one marker of run 13 is the TopMetal2 density
+minimum, which is left to the chip.
 
 .. _01_standin: 01_standin.rst
 .. _02_plan: 02_plan.rst
@@ -42,6 +48,8 @@ number of global-route edges short of tracks after the router's own extra passes
 .. _09_port_buffers: 09_port_buffers.rst
 .. _10_freeze: 10_freeze.rst
 .. _11_release: 11_release.rst
+.. _12_fill: 12_fill.rst
+.. _13_release_1_1: 13_release_1_1.rst
 
 Floorplan
 ---------

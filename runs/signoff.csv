@@ -13,3 +13,17 @@ fde,setup_slack_ns,0.817753
 fde,synth_cells,47977
 fde,timed_endpoints,46276
 fde,wire_length_um,4.62332e+06
+fde-filled,bench_cycles,151657
+fde-filled,bench_evals_per_lane_cycle,0.6246
+fde-filled,cell_area_um2,990280
+fde-filled,core_area_um2,3.71184e+06
+fde-filled,die_area_um2,3.73374e+06
+fde-filled,excepted_endpoints,0
+fde-filled,exceptions,1
+fde-filled,hold_slack_ns,0.082168
+fde-filled,period_ns,8.7
+fde-filled,power_mw,78.4351
+fde-filled,setup_slack_ns,0.817753
+fde-filled,synth_cells,47977
+fde-filled,timed_endpoints,46276
+fde-filled,wire_length_um,4.62332e+06

@@ -6,9 +6,9 @@ name = "fde-filled"
 def = "build/fde/filled/fde.def"
 gds = "build/fde/filled/fde.gds"
 
-# Fill goes onto Metal1 to TopMetal1, so those layers are left out of the list, and the unchanged wiring on them
-# shows in the figure nets_rerouted (0) and in the own check fill_only, which holds the filled DEF to the start
-# line by line outside its FILLS section. Every via layer and TopMetal2 must stay as they were.
+# Fill goes onto Metal1 to TopMetal1, so those layers are left out of the list. The unchanged wiring on them is
+# held by the own check fill_only, which compares the filled DEF with the start line by line outside its FILLS
+# section. Every via layer and TopMetal2 must stay as they were.
 [frozen]
 start = "build/fde/final/fde.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
