@@ -212,11 +212,11 @@ TopMetal1        the kit's own fill tool, 5 x 10 um tiles, 3 um from other    3 
 TopMetal2        none                                                         --
 ================ ============================================================ ===============================
 
-Each edge distance is at least half the kit's spacing from that layer's fill to anything on the layer, and at
-least the full spacing to another layer's shapes, so two abutted copies are legal across the seam (the seam check,
-``make seam_drc``, runs the kit's deck on the seam of two filled copies) and the chip's own fill can come up to
-the edge. The kit's density deck gives, over the block's notched outline (release 1.0 in run 11, release 1.1 in
-run 13):
+Each edge distance is at least the kit's spacing from that layer's fill to any shape on the layer, so the fill is
+legal against whatever an abutted copy or the chip draws at the edge. The seam check (``make seam_drc``) runs the
+kit's deck on the seam of two filled copies. The kit's density deck gives these figures, for release 1.0 (run 11)
+over the bounding box and for release 1.1 (run 13) over the placement boundary that its GDS now carries, which
+leaves out the notch:
 
 ================ ========== ========== ======================
 Layer            1.0        1.1        Kit rule
@@ -232,8 +232,7 @@ TopMetal1        9.0%       34.2%      25% to 70%
 TopMetal2        0.0%       0.0%       25% to 70%
 ================ ========== ========== ======================
 
-Release 1.0's figures are over the bounding box, release 1.1's over the placement boundary that its GDS now
-carries, which leaves out the notch. The 800 um windows of the kit's local rules are met too. TopMetal2 is the
+The 800 um windows of the kit's local rules are met too. TopMetal2 is the
 chip's: its fill and straps over the block must bring it to the kit's 25%. Across the seam between two copies
 the block's fill keeps at least 2 um from the other copy's fill, and the chip needs nothing more there. Around the
 notch the chip's fill must keep the kit's spacing to the block's edge shapes.

@@ -4,7 +4,8 @@
 Release 1.0 shipped without fill, and every metal lay under the kit's density minimum. Run 12 adds the fill as
 an ECO on the routed release 1.0 database (``eco/fill.mk``) and decides how it is drawn from trials on that
 database. Each trial starts from ``build/fde/final`` and changes nothing but fill. The trials were run by hand
-with the scripts of ``eco/``. The version of ``eco/`` that was committed is trial F.
+with the scripts of ``eco/``. The committed ``eco/`` is trial F, except that trial F's front-end fill lost its
+130 GatPoly shapes (183 um2) to a script fault that the committed version mends.
 
 The kit's fill tool
 -------------------
