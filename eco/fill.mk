@@ -24,7 +24,11 @@ $(FILL_BUILD)/inputs.sum: $(FILL_START) FORCE
 	$(call sums,$(FILL_START) eco/fill.mk eco/fill_input.py eco/fill_metal.py eco/fill_front.py eco/fill_collect.py \
 		eco/fill_gds.py eco/fill_keepouts.py eco/fill_db.tcl eco/fill_extract.tcl eco/fill_corners.py flow/gds.py tools/eco.mk)
 
-# Clock wires keep this far from metal fill on their own layer, in um (see eco/fill_keepouts.py)
+# Clock wires keep this far from metal fill on their own layer, in um. With fill at the kit's 0.42 um the clock
+# insertion delay grew by 180 ps and the port registers spread to 88 of their 100 ps at the typical corner; 2 um
+# took back 80 ps but left Metal2 under the kit's 35%, and 1 um takes back 55 ps with Metal2 at 38%. The link
+# channel and the SRAM read buses keep the kit's 0.42 um, because the fill took only 11 of the 111 ps of input
+# hold and 33 of the 815 ps of the SRAM read path (run 12).
 FILL_CLOCK_CLEARANCE := 1.0
 FILL_LEF := $(FDE_VIEWS)/lef/sg13g2_tech.lef $(FDE_VIEWS)/lef/sg13g2_stdcell.lef $(FDE_SRAMS:%=$(FDE_VIEWS)/lef/%.lef)
 

@@ -20,7 +20,8 @@ The sign-off configuration `signoff/fde-filled.toml` holds the filled layout to 
 [frozen] table. `make signoff` from a clean checkout of commit 1c72ef7 built and signed off both releases (run 13,
 `runs/13_release_1_1.rst`): SIGNOFF PASS for release 1.0 and SIGNOFF OPEN for release 1.1, whose one open item is
 the TopMetal2 density minimum below, and every own check and self-test of both releases passed. Release 1.1 is
-commit 1c72ef7; later commits change only documents and run records.
+commit 1c72ef7. Later commits change only documents, run records and a comment in `eco/fill.mk` that gives the
+reason for the clearance around clock wires, and `make filled` after them gives the same DEF and GDS bytes.
 
 Release 1.1 has two open items in `signoff/pending`. TopMetal2 stays empty because the specification leaves it to
 the chip, so the kit's TopMetal2 density minimum fails over the block. The sign-off command's extraction leaves
