@@ -19,14 +19,15 @@ that adds Activ, GatPoly, Metal1 to Metal5 and TopMetal1 fill to the kit's densi
 The sign-off configuration `signoff/fde-filled.toml` holds the filled layout to the release 1.0 layout in its
 [frozen] table. `make signoff` from a clean checkout of commit 1c72ef7 built and signed off both releases (run 13,
 `runs/13_release_1_1.rst`): SIGNOFF PASS for release 1.0 and SIGNOFF OPEN for release 1.1, whose one open item is
-the TopMetal2 density minimum below, and every own check and self-test of both releases passed. Release 1.1 is
-commit 1c72ef7. Later commits change only documents, run records and a comment in `eco/fill.mk` that gives the
+the TopMetal2 density minimum below, and every own check and self-test of both releases passed. By the command's
+verdict release 1.1 is therefore not signed off: it stays OPEN until the chip's TopMetal2 covers the block. Release
+1.1 is commit 1c72ef7. Later commits change only documents, run records and a comment in `eco/fill.mk` that gives the
 reason for the clearance around clock wires, and `make filled` after them gives the same DEF and GDS bytes.
 
 Release 1.1 has two open items in `signoff/pending`. TopMetal2 stays empty because the specification leaves it to
 the chip, so the kit's TopMetal2 density minimum fails over the block. The sign-off command's extraction leaves
 fill out (run 12), so the block is timed with the fill by our own extraction, which grounds every fill shape and so
-bounds the fill's effect from above; the sign-off run's figures, without fill, bound it from below.
+bounds the fill's effect from above. The sign-off run's figures, without fill, bound it from below.
 
 Release 1.0 (commit 95706ff, runs 10 and 11) stays buildable from this checkout: `make final` gives its database,
 and `signoff/fde.toml` signs it off.
