@@ -1,8 +1,9 @@
 # Release 1.1: fill on the routed database of release 1.0, as an ECO. The release 1.0 stages and their
-# database stay as they are, and every step here starts from build/fde/final.
+# database stay as they are, and every step here starts from build/fde/final. Release 1.2 is filled by the same
+# ECO in its own build folder.
 include tools/eco.mk
 
-FILL_BUILD := build/fde/filled
+FILL_BUILD := $(FDE_BUILD)/filled
 FILL_START := $(FDE_FINAL)/fde.def $(FDE_FINAL)/fde.gds $(FDE_BUILD)/final.odb
 FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PYTHON_FILL := PYTHONPATH=eco python3
@@ -115,12 +116,14 @@ fill_only_self_test:
 
 OWN_SELF_TESTS += fill_only_self_test
 
-# Release 1.1 sign-off: the filled variant of the sign-off configuration, then the own checks on the filled
-# layout with our own extraction, into build/checks_1.1. The variant may end OPEN only on the rows of
-# signoff/pending, which the sign-off command holds to what fails.
-FILLED_SIGNOFF_CONFIG := signoff/fde-filled.toml
+# Sign-off of a filled release (1.1, or 1.2 with its settings from flow/lowpower.mk): its configuration, then the
+# own checks on the filled layout with our own extraction, into build/checks_1.1 or build/checks_1.2. The run may
+# end OPEN only on the rows of signoff/pending, which the sign-off command holds to what fails.
+FILLED_RELEASE ?= 1.1
+FILLED_SIGNOFF_CONFIG ?= signoff/fde-filled.toml
+FILLED_SIGNOFF_NAME ?= fde-filled
 FILLED_CHECKS := fill_only own_checks density seam_drc
-FILLED_CHECK_BUILD := build/checks_1.1
+FILLED_CHECK_BUILD ?= build/checks_1.1
 FILLED_DENSITY := --strict --allow TopMetal2=TM2.c
 
 filled_signoff: filled filled_extraction
@@ -128,10 +131,10 @@ filled_signoff: filled filled_extraction
 	failed=""; signoff run $(FILLED_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS) || failed="signoff run"; \
 	$(MAKE) --no-print-directory filled_checks CHECK_FINAL=$(FILL_BUILD) CHECK_PARASITICS=filled \
 		CHECK_BUILD=$(FILLED_CHECK_BUILD) DENSITY_OPTIONS="$(FILLED_DENSITY)" || failed="$$failed, own checks"; \
-	if [ -n "$$failed" ]; then echo "release 1.1 failed: $$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "release $(FILLED_RELEASE) failed: $$failed"; exit 1; fi
 
 filled_checks:
-	$(call run_each,$(FILLED_CHECKS),own checks of release 1.1)
+	$(call run_each,$(FILLED_CHECKS),own checks of release $(FILLED_RELEASE))
 
 # Metal2 and its fill over the whole die, with the TopMetal1 straps, for the run records
 $(FILL_BUILD)/fill.png: $(FILL_BUILD)/fde.gds eco/fill_picture.py

@@ -2,13 +2,22 @@
 # A stage runs again only when the content of its inputs changes: it keeps their sums in a .sum file,
 # which is rewritten only when a sum differs.
 
-include tools/tools.mk
-
-FDE_BUILD := build/fde
+# Each release is laid out in a build folder of its own, and the folder selects its settings. build/fde is
+# release 1.0 (and 1.1, its fill ECO), build/fde-lowpower release 1.2, and folders named after it hold its trials.
+FDE_BUILD ?= build/fde
 FDE_RTL ?= $(sort $(wildcard rtl/*.sv))
+FDE_DESIGN := designs/fde.json
+FDE_SETTINGS := flow/settings.tcl
+FDE_FLOORPLAN_STEPS := floorplan scan_swap macros pins
+FDE_ECO_STEPS := eco checks
+ifneq ($(filter build/fde-lowpower%,$(FDE_BUILD)),)
+include flow/lowpower.mk
+endif
+
+include tools/tools.mk
 FDE_CONSTRAINTS := constraints/fde_common.sdc constraints/fde_func.sdc constraints/fde_shift.sdc
-FDE_FLOW := flow/flow.mk flow/settings.tcl flow/setup.tcl flow/run.tcl tools/tools.mk tools/layout_checks.tcl \
-	tools/layout_options.tcl
+FDE_FLOW := flow/flow.mk $(FDE_SETTINGS) flow/setup.tcl flow/run.tcl tools/tools.mk tools/layout_checks.tcl \
+	tools/layout_options.tcl $(FDE_RELEASE_FILES)
 FDE_FINAL := $(FDE_BUILD)/final
 FDE_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
 FDE_SIGNOFF_CONFIG ?= signoff/fde.toml
@@ -44,21 +53,21 @@ endef
 define stage
 	@mkdir -p $(FDE_BUILD)/logs && date +%s > $(FDE_BUILD)/logs/$(1).start
 	FLOW_STAGE=$(1) FLOW_STEPS="$(2)" FLOW_INPUT=$(3) FLOW_NETLIST=$(FDE_BUILD)/synth/fde.v FLOW_SDC=$(4) \
-	FLOW_AFTER="$(5)" FLOW_FINAL=$(FDE_FINAL) FLOW_OUTPUT=$(FDE_BUILD)/$(1) FLOW_REPORTS=$(FDE_BUILD)/reports/$(1) \
+	FLOW_AFTER="$(5)" FLOW_SETTINGS="$(FDE_SETTINGS)" FLOW_FINAL=$(FDE_FINAL) FLOW_OUTPUT=$(FDE_BUILD)/$(1) FLOW_REPORTS=$(FDE_BUILD)/reports/$(1) \
 	$(call layout,$(FDE_BUILD)/logs/$(1)) || { rm -f $(FDE_BUILD)/$(1).odb; exit 1; }
 endef
 
 # $(1) stage, $(2) steps, $(3) database, $(4) constraints: checks alone, which write nothing but take the
 # database away when they fail
 define check
-	FLOW_STAGE=$(1) FLOW_STEPS="$(2)" FLOW_INPUT=$(3) FLOW_SDC=$(4) FLOW_OUTPUT= \
+	FLOW_STAGE=$(1) FLOW_STEPS="$(2)" FLOW_INPUT=$(3) FLOW_SDC=$(4) FLOW_OUTPUT= FLOW_SETTINGS="$(FDE_SETTINGS)" \
 	FLOW_REPORTS=$(FDE_BUILD)/reports/$(1) $(call layout,$(FDE_BUILD)/logs/$(1)) \
 	|| { rm -f $(3); exit 1; }
 endef
 
 # synthesis
 $(FDE_BUILD)/synth/inputs.sum: FORCE
-	$(call sums,$(FDE_RTL) $(FDE_CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+	$(call sums,$(FDE_RTL) $(FDE_CONSTRAINTS) $(FDE_SYNTH_SCRIPT) tools/tools.mk $(FDE_RELEASE_FILES))
 
 $(FDE_BUILD)/synth/fde.v: $(FDE_BUILD)/synth/inputs.sum
 	@mkdir -p $(FDE_BUILD)/logs && date +%s > $(FDE_BUILD)/logs/synth.start
@@ -66,10 +75,10 @@ $(FDE_BUILD)/synth/fde.v: $(FDE_BUILD)/synth/inputs.sum
 
 # floorplan, macros, pins and the scan flops
 $(FDE_BUILD)/floorplan.sum: $(FDE_BUILD)/synth/fde.v FORCE
-	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl)
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) $(FDE_FLOORPLAN_STEPS:%=flow/%.tcl))
 
 $(FDE_BUILD)/floorplan.odb: $(FDE_BUILD)/floorplan.sum
-	$(call stage,floorplan,floorplan scan_swap macros pins,,constraints/fde_func.sdc)
+	$(call stage,floorplan,$(FDE_FLOORPLAN_STEPS),,constraints/fde_func.sdc)
 
 # power grid
 $(FDE_BUILD)/pdn.sum: $(FDE_BUILD)/floorplan.odb FORCE
@@ -123,10 +132,10 @@ $(FDE_BUILD)/routed.odb: $(FDE_BUILD)/routed.sum
 
 # ECO on the routed database
 $(FDE_BUILD)/eco.sum: $(FDE_BUILD)/routed.odb FORCE
-	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/eco.tcl flow/checks.tcl flow/routed_timing.tcl flow/timing_reports.tcl)
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) $(FDE_ECO_STEPS:%=flow/%.tcl) flow/routed_timing.tcl flow/timing_reports.tcl)
 
 $(FDE_BUILD)/eco.odb: $(FDE_BUILD)/eco.sum
-	$(call stage,eco,eco checks,$(FDE_BUILD)/routed.odb,constraints/fde_func.sdc,routed_timing)
+	$(call stage,eco,$(FDE_ECO_STEPS),$(FDE_BUILD)/routed.odb,constraints/fde_func.sdc,routed_timing)
 
 # fill and the hand-off views
 $(FDE_BUILD)/final.sum: $(FDE_BUILD)/eco.odb FORCE

@@ -1,6 +1,9 @@
 # One stage of the layout: the steps in FLOW_STEPS, from FLOW_INPUT to FLOW_OUTPUT, then the steps in
 # FLOW_AFTER on what was written
-source flow/settings.tcl
+# the settings of the release, in order, each later file over the earlier ones
+foreach settings $::env(FLOW_SETTINGS) {
+    source $settings
+}
 source flow/setup.tcl
 
 set reports $::env(FLOW_REPORTS)

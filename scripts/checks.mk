@@ -2,8 +2,8 @@
 include tools/checks.mk
 
 CHECK_BUILD := build/checks
-CHECK_FINAL ?= build/fde/final
-HANDOFF_FILLED := build/fde/filled
+CHECK_FINAL ?= $(FDE_BUILD)/final
+HANDOFF_FILLED := $(FDE_BUILD)/filled
 CHECK_NETLIST ?= $(CHECK_FINAL)/fde.v
 CHECK_DEF ?= $(CHECK_FINAL)/fde.def
 CHECK_CASES := tests/cases
@@ -42,7 +42,7 @@ define four_state_run
 endef
 
 four_state:
-	$(call four_state_run,--design designs/fde.json,$(CHECK_BUILD)/four_state)
+	$(call four_state_run,--design $(FDE_DESIGN),$(CHECK_BUILD)/four_state)
 
 four_state_netlist:
 	$(call need,$(CHECK_NETLIST))
@@ -92,7 +92,7 @@ endif
 CHECK_SPEF := $(sort $(filter-out estimate,$(foreach corner,$(CHECK_CORNERS),$(CHECK_SPEF_$(corner)))))
 spef_of = $(if $(filter estimate,$(CHECK_SPEF_$(1))),estimate,. $(CHECK_SPEF_$(1)))
 estimated = estimate
-FDE_HANDOFF ?= build/fde/handoff
+FDE_HANDOFF ?= $(FDE_BUILD)/handoff
 
 # $(1) script, $(2) corner, $(3) DEF, $(4) parasitics, $(5) constraints, $(6) output and log without suffix,
 # $(7) netlists and $(8) their top in place of a DEF, $(9) a block's Liberty
@@ -196,11 +196,11 @@ abutment_self_test:
 # Utilization over the notched core, by the floorplan check. That check counts every component as logic and
 # reads wiring points as pins, so it gets a copy of the layout without fill cells and wires.
 utilization:
-	$(call need,$(CHECK_DEF) build/fde/reports/floorplan/floorplan.txt)
+	$(call need,$(CHECK_DEF) $(FDE_BUILD)/reports/floorplan/floorplan.txt)
 	@mkdir -p $(CHECK_BUILD)/utilization
 	python3 scripts/strip_layout.py $(CHECK_DEF) $(CHECK_BUILD)/utilization/fde.def
 	python3 scripts/check_floorplan.py --def $(CHECK_BUILD)/utilization/fde.def --settings flow/settings.tcl \
-		--floorplan build/fde/reports/floorplan/floorplan.txt
+		--floorplan $(FDE_BUILD)/reports/floorplan/floorplan.txt
 
 # Setup and hold slack and the electrical limits in both modes at every corner: $(1) DEF, $(2) parasitics of a
 # corner by $(call ...,CORNER), $(3) modes, each with its constraints in $(4)_NAME, $(5) work folder, $(6) corners,
@@ -244,7 +244,7 @@ define run_each
 	echo "$(2): all of $(words $(1)) passed"
 endef
 
-own_checks: $(if $(filter $(HANDOFF_FILLED),$(CHECK_FINAL)),handoff,handoff_1.0)
+own_checks: $(if $(filter $(HANDOFF_FILLED),$(CHECK_FINAL)),handoff_filled,handoff_1.0)
 	$(call run_each,$(OWN_CHECKS),own checks)
 
 # each check on its bad input, which it must fail on exactly the planted faults

@@ -39,6 +39,8 @@ signoff_verdict() {
 started_function=$SECONDS
 signoff_verdict build/ci/function.log make --no-print-directory function &
 function_job=$!
+signoff_verdict build/ci/lowpower_function.log make --no-print-directory lowpower_function &
+lowpower_function_job=$!
 
 step model make --no-print-directory model_check
 step cases make --no-print-directory cases_check
@@ -66,8 +68,22 @@ for check in "${checks[@]}"; do
     report "$check" "$status" "$seconds"
 done
 
+# release 1.2 in its own build folder: the layout to GDS, its equivalence with the patched RTL, the gates'
+# enables on the workload and the port registers against the mean clock arrival
+lowpower=build/fde-lowpower
+step lowpower_layout make --no-print-directory final FDE_BUILD=$lowpower
+step lowpower_equivalence make --no-print-directory equiv FDE_BUILD=$lowpower EQUIV_NETLIST=$lowpower/final/fde.v
+started=$SECONDS
+signoff_verdict build/ci/lowpower_early.log make --no-print-directory early FDE_BUILD=$lowpower \
+    SIGNOFF_CONFIG=signoff/fde-lowpower.toml
+report lowpower_early $? $((SECONDS - started))
+step lowpower_gate_activity make --no-print-directory gate_activity FDE_BUILD=$lowpower
+step lowpower_clock_tree make --no-print-directory clock_tree_check FDE_BUILD=$lowpower CHECK_BUILD=build/ci/lowpower
+
 wait $function_job
 report function $? $((SECONDS - started_function))
+wait $lowpower_function_job
+report lowpower_function $? $((SECONDS - started_function))
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -6,8 +6,8 @@ HANDOFF_PARASITICS ?= $(if $(filter $(HANDOFF_FILLED),$(CHECK_FINAL)),filled,sig
 ifeq ($(filter signoff filled,$(HANDOFF_PARASITICS)),)
 $(error HANDOFF_PARASITICS is signoff or filled, not "$(HANDOFF_PARASITICS)")
 endif
-HANDOFF_RELEASE ?= $(if $(filter filled,$(HANDOFF_PARASITICS)),1.1,1.0)
-HANDOFF_SIGNOFF ?= $(if $(filter $(HANDOFF_FILLED),$(CHECK_FINAL)),build/signoff/fde-filled,build/signoff/fde)
+HANDOFF_RELEASE ?= $(if $(filter filled,$(HANDOFF_PARASITICS)),$(FILLED_RELEASE),1.0)
+HANDOFF_SIGNOFF ?= $(if $(filter $(HANDOFF_FILLED),$(CHECK_FINAL)),build/signoff/$(FILLED_SIGNOFF_NAME),build/signoff/fde)
 HANDOFF_OWN_EXTRACTION ?= $(CHECK_FINAL)/parasitics
 HANDOFF_BUILD := $(CHECK_BUILD)/handoff
 HANDOFF_MODES := func shift
@@ -28,7 +28,7 @@ handoff_guard_signoff = python3 scripts/handoff.py extraction --def $(1) --signo
 handoff_guard_filled = python3 scripts/handoff.py own_extraction --def $(1) --parasitics $(HANDOFF_OWN_EXTRACTION) \
 	--corners "$(CHECK_CORNERS)"
 
-.PHONY: handoff handoff_1.0 handoff_views handoff_self_test pin_table
+.PHONY: handoff_filled handoff_1.0 handoff_views handoff_self_test pin_table
 
 # Views, parasitics and constraints of a layout and its extraction: $(1) DEF, $(2) netlist, $(3) GDS.
 # The models and the abstract are written from constraints without the board's driving cell and without case
@@ -59,15 +59,16 @@ define handoff_run
 		--corners "$(CHECK_CORNERS)" --modes "$(HANDOFF_MODES)"
 endef
 
-# From a checkout, the layout is built first. Release 1.1 takes the fill and our own extraction of it.
-handoff: filled filled_extraction
+# From a checkout, the layout is built first. The filled layout of the build folder (release 1.1 in build/fde,
+# release 1.2 in build/fde-lowpower) takes the fill and our own extraction of it.
+handoff_filled: filled filled_extraction
 	$(MAKE) --no-print-directory handoff_views CHECK_FINAL=$(HANDOFF_FILLED) HANDOFF_PARASITICS=filled
 
 # Release 1.0. Without a sign-off run of the final layout, the sign-off command's timing group extracts it into
 # a folder of its own, with the same extraction as a whole run.
 HANDOFF_EXTRACTION := build/signoff/fde_extraction
 
-handoff_1.0: $(if $(filter build/fde/final,$(CHECK_FINAL)),final)
+handoff_1.0: $(if $(filter $(FDE_BUILD)/final,$(CHECK_FINAL)),final)
 	$(call need,$(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_FINAL)/fde.gds)
 	@if python3 scripts/handoff.py extraction --def $(CHECK_DEF) --signoff $(HANDOFF_SIGNOFF) \
 			--corners "$(CHECK_CORNERS)" > /dev/null 2>&1; then \

@@ -1,8 +1,10 @@
 # Release 1.1: the release 1.0 layout with its fill, added by the ECO in eco/
 include = "signoff/fde.design.toml"
+design = "designs/fde.json"
 name = "fde-filled"
 
 [files]
+synth = "build/fde/synth/fde.v"
 def = "build/fde/filled/fde.def"
 gds = "build/fde/filled/fde.gds"
 

@@ -1,11 +1,7 @@
 include = "signoff/fde.limits.toml"
-design = "designs/fde.json"
 # A whole run takes about 40 minutes, most of it in the kit's full DRC deck, so every tool gets twice its
 # time-out.
 patience = 2
-
-[files]
-synth = "build/fde/synth/fde.v"
 
 # the eight SRAMs are the kit's own macros
 [[macro]]
