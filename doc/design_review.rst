@@ -5,14 +5,15 @@ Alchiba-FDE design review
 The plan of Alchiba-FDE was reviewed before any design work, against the Alchiba-FDE requirements alone, by working
 concrete cases through it. Only faults that could be shown with a failing case were kept. Rows R1 to R13 come from the
 review of the plan, and rows S1 to S5 from the review of the revised plan. Row D1 was found while the reset timing was
-derived for the interface document. Each fix is part of the Alchiba-FDE specification. A finding is serious when it
+derived for the interface document. Rows P1 to P6 come from the review of the release 1.2 plan (power recovery by
+clock gating), which showed no serious fault. Each fix is part of the Alchiba-FDE specification. A finding is serious when it
 gives wrong records, a hang or a missed target, and minor when it is wrong only in corner cases or states a figure too
 optimistically.
 
 The last column names the tests and runs that cover each row: the bench runs by name (see the Alchiba-FDE verification
 document, section Testbench), the throughput model, the protocol models, the floorplan check, the layout runs and the
 sign-off runs. Entries marked "own check" are the project's own check scripts for what the sign-off command does not
-measure, and they have not run yet. The result of each row is kept in the run records, not here.
+measure, which ``make signoff`` runs. The result of each row is kept in the run records, not here.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +183,49 @@ measure, and they have not run yet. The result of each row is kept in the run re
        below leaves reset. The down-link receiver keeps R+3 to R+10.
      - bench runs reset and murphi (first credits on ``ul_in_credit`` after every reset),
        ``models/link_credit.m``
+   * - P1
+     - The power table of the release 1.2 plan did not add up.
+     - The six classes summed to 78.2 mW, not 78.4, because the 0.2 mW of the 106 clock gates was missing, so the
+       saving needed was unclear.
+     - minor
+     - The clock gates are listed. The bar, 70.5 mW, is 10% below the 78.4 mW total.
+     - run 14 (power of release 1.0 by class and by unit)
+   * - P2
+     - The power bar named no corner and no netlist.
+     - At the slow corner release 1.0 reads about 64 mW and passes with no gate. Pointed at the release 1.0
+       build, the check fails however much release 1.2 saves.
+     - minor
+     - The bar is measured as release 1.0's was: the sign-off power check at the typical corner, with the
+       workload's activity, on the routed and filled release 1.2 netlist.
+     - the goal ``power_mw`` of ``signoff/fde-lowpower.toml``, runs 15 and 16
+   * - P3
+     - Freezing rtl/ alone does not keep release 1.0 buildable.
+     - With inference turned on in the one synthesis script, release 1.0 is synthesized with gates and its
+       database no longer matches the signed-off one.
+     - minor
+     - The release 1.0 synthesis script and flow settings stay. Release 1.2 takes its own, selected by its build
+       folder.
+     - the DEF sums of ``make final`` and ``make filled`` in the release run (run 16)
+   * - P4
+     - Enables that a patch adds leave mutants that no testbench can catch.
+     - The mutant that holds an added enable high is release 1.0 for that group and passes the testbench in
+       151,657 cycles.
+     - minor
+     - Such enables save only loads that nothing uses. The sign-off's mutant analysis replaces what it proves,
+       and the rest stand as listed survivors with that reason.
+     - the mutants check of ``signoff/fde-lowpower.toml`` (runs 15 and 16)
+   * - P5
+     - Ungated port registers can drift from the mean clock arrival (risk).
+     - With about three quarters of the registers behind gates, the mean follows the gated branches, and an
+       ungated port register moves toward its 100 ps edge.
+     - risk
+     - The tree is balanced for it, and port registers are judged at every corner.
+     - own check clock_tree_check on the release 1.2 layout, run 15 (it was seen: 142 ps at the slow corner
+       before the port clock step)
+   * - P6
+     - The bank arbiter's single-cycle grant may end at a gate's enable (risk).
+     - A gate sees the clock earlier than its registers, so a grant that ends at its enable loses that
+       difference at the slow corner.
+     - risk
+     - Those paths are read at the slow corner once the block is placed.
+     - sign-off slack of the release 1.2 layout, ``make gate_enables`` (run 15)
