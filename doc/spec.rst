@@ -613,7 +613,8 @@ Clock gating
 
 Register groups with a common enable are gated with sg13g2_slgcp_1 in the ``clock_gate`` wrapper. These are the
 node file buffers, the window state and the landmark and track registers. The gate's test enable is ``scan_en``,
-so every gated register shifts in scan mode.
+so every gated register shifts in scan mode. Release 1.2 adds the gates that synthesis infers (section Release
+1.2: power recovery).
 
 
 Clocks and modes
@@ -874,6 +875,43 @@ path, far inside their margins.
 The sign-off command's extraction does not see fill. The block with fill is therefore timed with our own
 extraction, which treats each fill shape as part of the ground net and so bounds the fill's effect from above.
 The sign-off run of the filled layout (no fill in its extraction) bounds it from below.
+
+
+Release 1.2: power recovery
+===========================
+
+Release 1.2 is the same block at the same clock, outline, pins, macro places, power grid and cycle timing, with
+most of its registers behind clock gates. Release 1.0 gates 3,389 registers behind the 106 gates of the RTL, and
+3,519 registers with a load enable sit on the free-running clock, where their clock pins draw 17.3 of the block's
+78.4 mW (run 14). Release 1.2 is laid out afresh in ``build/fde-lowpower`` from the same RTL, with its own
+synthesis script and settings, and is filled by the fill ECO of release 1.1. The release 1.0 scripts and settings
+stay as they are, so ``make final`` and ``make filled`` still give releases 1.0 and 1.1.
+
+Synthesis turns every load enable that at least four register bits share into a gate (``sg13g2_slgcp_1``), the
+kit's gate with a test enable. A gate costs its clock pin in every cycle and its output in every open cycle, and
+four bits pay for it up to an enable share of 0.72, above every unit's share on the workload (run 14). Each gate
+opens in the cycles in which its registers load, so a register that resets synchronously sees a clock in reset,
+and the layout ties every gate's test enable to ``scan_en``, so every gate is open in ``shift`` and each chain
+shifts as in release 1.0. Two groups that the RTL clocks in every cycle get an enable by a patch in
+``eco/lowpower``, applied to a copy of the RTL, because nothing reads their loads in most cycles:
+
+========================================= ==== ===============================================================
+Registers                                 Bits Enable
+========================================= ==== ===============================================================
+``u_packet_decoder`` store write data,    77   loaded only in the cycle before ``load_valid`` is set, the only
+address and target                             cycle in which a store reads them
+``u_landmark_unit.scan_mask``             64   held once empty, when it would only load its own zero
+========================================= ==== ===============================================================
+
+Neither patch changes what the block does at its pins in any cycle. The testbench, its coverage and its mutants
+run on the patched RTL, and the equivalence checker proves the layout against it.
+
+A gate sees the clock before the registers behind it, so its enable has a little less than a cycle. The gates
+are placed beside their registers, and their enables are timed at every corner in both modes like any other
+path. The mean clock arrival at the registers now follows the gated branches, so before the ECO the layout brings
+every port register that lies outside -40 to +15 ps of that mean back toward it. The clock pin (its own, or its
+gate's) moves to a nearby leaf of the tree, or gets a buffer, or its leaf driver is sized up. The window leans
+early because the fill moves port registers by up to 62 ps later against the mean (run 15).
 
 
 Timing budget

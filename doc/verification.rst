@@ -309,3 +309,31 @@ Check                What it holds, and its bad input
 The views check and the abutment run take the hand-off of release 1.1, whose parasitics are the same
 extraction, so two filled copies are timed across the seam. The seam check reads only a band of 25 um on each
 side of the seam. It cannot see the density windows, the notch or a neighbour to the east or west.
+
+Release 1.2
+-----------
+
+Release 1.2 is synthesized from a copy of the RTL with two patches (``eco/lowpower``), so the testbench runs on
+that copy: unchanged, the same twelve runs, with the workload taking exactly 151,657 cycles, which the goals of
+``signoff/fde-lowpower.toml`` hold. CI runs the bench, coverage and mutants on the patched RTL (``make
+lowpower_function``) beside those of release 1.0, and the whole sign-off run repeats them with gatesim on the
+synthesized and final netlists. The equivalence checker proves the final netlist equal to the patched RTL with the
+hints of synthesis, in which each inferred gate stands for the enable that it came from, and CI repeats that proof
+on every landing.
+
+A mutant that holds an added enable high gives back release 1.0 for that group, and no bench can catch it: it
+changes only values that nothing reads, the SRAMs' write inputs in cycles without a write and the scan mask's
+reload of zero. The sign-off command sets aside mutants that change only a RAM's idle pins. Where its sample draws
+one that it cannot set aside, it stays a listed survivor with this reason, and the bench is not changed for it.
+
+``make gate_activity`` runs the workload on the synthesized netlist with a probe bound into the bench and counts,
+for every gate, the cycles in which its enable is high. It fails on a bench that does not pass, a gate without a
+count, an unknown enable in more than 0.1% of cycles, or fewer than 100,000 counted cycles. Bad input: a log with
+a failed verdict and a gate without a count. On the release 1.2 netlist the enable of the hand-made
+``u_track_table.u_oldest_gate`` is unknown in 83 cycles, from the age of an entry that is read before its row was
+first written. Release 1.0 has the same gate and enable, the bench passes, and the probe lets it pass as under the
+limit.
+
+The own checks of release 1.2 are those of release 1.1, on the filled release 1.2 layout with our own extraction
+(``make lowpower_signoff``, into ``build/checks_1.2``). The clock tree check holds the port registers to the mean
+arrival, which the gated branches move (run 15).
