@@ -20,6 +20,10 @@ FILL_MARGIN_TOP := 3.0
 filled: $(FILL_BUILD)/fde.def $(FILL_BUILD)/fde.gds $(FILL_BUILD)/fde.v
 filled_extraction: $(FILL_BUILD)/parasitics/source.json
 
+# The final GDS follows the database. The final DEF's rule has no recipe, so within one make run it does not pass a
+# new database on to the GDS, and the fill would be drawn around the wires of the GDS before.
+$(FDE_FINAL)/fde.gds: $(FDE_BUILD)/final.odb
+
 $(FILL_BUILD)/inputs.sum: $(FILL_START) FORCE
 	@mkdir -p $(FILL_BUILD)/logs
 	$(call sums,$(FILL_START) eco/fill.mk eco/fill_input.py eco/fill_metal.py eco/fill_front.py eco/fill_collect.py \
