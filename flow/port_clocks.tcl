@@ -1,10 +1,7 @@
 # Port registers toward the mean clock arrival, on the routed database
-# Behind the inferred gates most registers are clocked later than the free-running ones, so the mean arrival
-# follows the gated branches and some port registers fall early or late by up to 140 ps. For each port register
-# outside the window around the mean, the clock pin that feeds it (its own, or its gate's) is first moved to a
-# nearby leaf of the same branch and clock sense, then an early one gets a buffer in front of that pin and a late
-# one a stronger leaf driver. Each change is timed at once and kept only where it brings the register nearer the
-# window and the leaf's other port registers stay inside it.
+# The gated branches set the mean arrival, so some port registers fall early or late. Each change is timed at once
+# and kept only where it brings its register nearer the window without taking it past the far edge.
+
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
