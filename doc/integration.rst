@@ -8,6 +8,12 @@ the up-link, the reset chain and the scan chains pass from copy to copy through 
 the chip must provide around the column. The pins and their timing are in the Alchiba-FDE interface document, and
 the floorplan and budgets in the Alchiba-FDE specification.
 
+Release 1.2 is the release to place. It is release 1.0 with clock gating, laid out again and filled, and nothing
+changes at its pins: the outline, the pins and their layers, the budgets, the power pins and the grid are those of
+releases 1.0 and 1.1, and so are the function and the cycle timing at every port. It draws 62.3 mW on the frame
+workload at the typical corner, against 78.4 mW for releases 1.0 and 1.1. Its clock insertion delay and mean arrival
+are lower (section Clock), so the chip's clock balance must take the figures of release 1.2.
+
 
 The column
 ==========
@@ -119,7 +125,7 @@ Clock
 ``clk`` enters at the middle of the west edge of each copy. The insertion delay from that pin to the block's
 registers and SRAM clock pins is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns. The routed block
 has these figures, timed with the board's driving cell on ``clk``: release 1.0 with the sign-off run's extraction
-(runs 10, 11 and 13), release 1.1 with our own extraction, in which the fill is grounded (run 13):
+(runs 10, 11 and 13), releases 1.1 and 1.2 with our own extraction, in which the fill is grounded (runs 13 and 16):
 
 ========= ======= ================= =========================== =====================
 Corner    Release Insertion delay   Mean arrival at registers   Skew over all sinks
@@ -130,10 +136,15 @@ fast      1.0     0.817 ns          0.666 ns                    0.165 ns
 slow      1.1     1.956 ns          1.740 ns                    0.231 ns
 typical   1.1     1.280 ns          1.081 ns                    0.212 ns
 fast      1.1     0.885 ns          0.707 ns                    0.189 ns
+slow      1.2     2.136 ns          1.905 ns                    0.299 ns
+typical   1.2     1.358 ns          1.188 ns                    0.217 ns
+fast      1.2     0.935 ns          0.784 ns                    0.186 ns
 ========= ======= ================= =========================== =====================
 
 The fill adds up to 129 ps to the insertion delay. Grounded fill bounds it from above, so the chip should budget
-the figures of release 1.1.
+the figures of the filled release that it places. In release 1.2 three quarters of the registers sit behind clock
+gates, whose branches the tree balances against the free-running ones. Its port registers lie within 96 ps of the
+mean arrival at the slow corner, 64 ps at the typical and 77 ps at the fast corner (run 16).
 
 The chip must match its clock arrival at the scaler's link registers and at the chip's up-link receiver to the
 mean arrival, because the port budgets count from it (next section). The three copies have the same layout, so
@@ -168,7 +179,8 @@ Static drop is at most 3% per rail over the two levels. The block takes 2% from 
 macros, and the chip has 1% from its supply to the feed points. With the assumed feed points the sign-off run of
 release 1.0 (run 11) measured a static drop of 0.152% on VDD and 0.110% on VSS at 78.4 mW on the frame workload at
 the typical corner. The sign-off run of release 1.1 gives the same figures, because its extraction leaves the fill
-out. The fill adds at most 11.8% to the wire capacitance, so it adds at most 2.4 mW of switching power and raises
+out. Release 1.2 draws 62.3 mW on the same workload and corner (run 16), and its static drop is
+0.099% on VDD and 0.056% on VSS. The fill adds at most 11.8% to the wire capacitance, so it adds at most 2.4 mW of switching power and raises
 the drop by at most 3% of itself (run 12). A chip grid with fewer crossings than assumed needs a new IR run of the
 block with the chip's own feed points.
 
@@ -196,8 +208,9 @@ TopMetal2        chip only, and the only layer the chip may use over the block
 Metal fill and density
 ----------------------
 
-Release 1.1 carries its own fill, so the chip places the block as a hard macro and fills only around it. The
-fill was added to the routed layout of release 1.0 by an ECO (``eco/fill.mk``), which changes nothing else. It
+Releases 1.1 and 1.2 carry their own fill, so the chip places the block as a hard macro and fills only around it.
+The fill was added to the routed layouts of releases 1.0 and 1.2 by the same ECO (``eco/fill.mk``), which changes
+nothing else. It
 covers the whole die but the notch:
 
 ================ ============================================================ ===============================
@@ -215,22 +228,22 @@ TopMetal2        none                                                         --
 Each edge distance is at least the kit's spacing from that layer's fill to any shape on the layer, so the fill is
 legal against whatever an abutted copy or the chip draws at the edge. The seam check (``make seam_drc``) runs the
 kit's deck on the seam of two filled copies. The kit's density deck gives these figures, for release 1.0 (run 11)
-over the bounding box and for release 1.1 (run 13) over the placement boundary that its GDS now carries, which
-leaves out the notch:
+over the bounding box and for releases 1.1 and 1.2 (runs 13 and 16) over the placement boundary that their GDS
+carries, which leaves out the notch:
 
-================ ========== ========== ======================
-Layer            1.0        1.1        Kit rule
-================ ========== ========== ======================
-Activ            31.3%      35.4%      35% to 55%
-GatPoly          21.8%      23.0%      at least 15%
-Metal1           26.4%      46.4%      35% to 60%
-Metal2           16.6%      38.0%      35% to 60%
-Metal3           19.8%      40.2%      35% to 60%
-Metal4           21.4%      42.4%      35% to 60%
-Metal5           10.4%      45.5%      35% to 60%
-TopMetal1        9.0%       34.2%      25% to 70%
-TopMetal2        0.0%       0.0%       25% to 70%
-================ ========== ========== ======================
+================ ========== ========== ========== ======================
+Layer            1.0        1.1        1.2        Kit rule
+================ ========== ========== ========== ======================
+Activ            31.3%      35.4%      35.3%      35% to 55%
+GatPoly          21.8%      23.0%      23.2%      at least 15%
+Metal1           26.4%      46.4%      46.7%      35% to 60%
+Metal2           16.6%      38.0%      38.7%      35% to 60%
+Metal3           19.8%      40.2%      40.3%      35% to 60%
+Metal4           21.4%      42.4%      42.5%      35% to 60%
+Metal5           10.4%      45.5%      45.2%      35% to 60%
+TopMetal1        9.0%       34.2%      34.2%      25% to 70%
+TopMetal2        0.0%       0.0%       0.0%       25% to 70%
+================ ========== ========== ========== ======================
 
 The 800 um windows of the kit's local rules are met too. TopMetal2 is the
 chip's: its fill and straps over the block must bring it to the kit's 25%. Across the seam between two copies
@@ -244,10 +257,11 @@ and ``signoff/fde.toml`` still signs it off.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 1.1 from the filled layout and our own extraction of it into
+``make handoff`` builds the views of release 1.2 from its filled layout and our own extraction of it into
+``build/fde-lowpower/handoff``. ``make handoff_1.1`` builds those of release 1.1 in the same way into
 ``build/fde/handoff``, and ``make handoff_1.0`` those of release 1.0 from its final layout and the sign-off run's
-extraction. The sign-off command's extraction leaves metal fill out (run 12), so the parasitics of release 1.1
-come from our own extraction, which takes every fill shape as part of the ground net. Grounded fill couples more
+extraction. The sign-off command's extraction leaves metal fill out (runs 12 and 15), so the parasitics of the
+filled releases come from our own extraction, which takes every fill shape as part of the ground net. Grounded fill couples more
 than floating fill, so the figures bound the fill's effect from above. None of the views is committed, so each is
 built from a checkout.
 
@@ -263,7 +277,7 @@ fde_fast.lib       clock-to-output of every pin of the routed block
 fde.v              the netlist for timing and simulation, without the cells that have no signal pin
                    (the fill cells)
 fde_physical.v     every cell, fill cells included, for LVS
-fde_slow.spef, ... the extraction at each corner, with the fill in release 1.1
+fde_slow.spef, ... the extraction at each corner, with the fill in releases 1.1 and 1.2
 fde_func.sdc,      the block's constraints for each mode, as the chip needs them to time the block flat
 fde_shift.sdc
 MANIFEST           the release, the hashes of the DEF, the GDS and every view, the fill by layer, the
@@ -275,17 +289,23 @@ corner, and the abstract to the GDS. The abutment run (``make abutment``) times 
 joined north to south with no added logic, both modes, at the slow and fast corners, each copy with the hand-off's
 parasitics. Results:
 
-========================================== =========================== ===========================
-Check                                      Release 1.0 (run 11)        Release 1.1 (run 13)
-========================================== =========================== ===========================
-Liberty models against the block           within 5.3 ps               within 5.3 ps
-Abstract against the GDS                   outline, 238 pins and       outline, 238 pins and
-                                           their layers agree          their layers agree
-Two copies, setup across the seam          +4.98 ns (func, slow)       +4.88 ns (func, slow)
-Two copies, hold across the seam           +0.448 ns (fast)            +0.444 ns (fast)
-Two copies, worst inside a copy            setup +0.815 ns, hold       setup +0.588 ns, hold
-                                           +0.082 ns (fast)            +0.091 ns (fast)
-========================================== =========================== ===========================
+========================================== ==================== ==================== ====================
+Check                                      Release 1.0 (run 11) Release 1.1 (run 13) Release 1.2 (run 16)
+========================================== ==================== ==================== ====================
+Liberty models against the block           within 5.3 ps        within 5.3 ps        within 32 ps
+Abstract against the GDS                   outline, 238 pins    outline, 238 pins    outline, 238 pins
+                                           and layers agree     and layers agree     and layers agree
+Two copies, setup across the seam          +4.98 ns (func,      +4.88 ns (func,      +5.21 ns (func,
+                                           slow)                slow)                slow)
+Two copies, hold across the seam           +0.448 ns (fast)     +0.444 ns (fast)     +0.429 ns (fast)
+Two copies, worst inside a copy            setup +0.815 ns,     setup +0.588 ns,     setup +0.881 ns,
+                                           hold +0.082 ns       hold +0.091 ns       hold +0.084 ns
+                                           (fast)               (fast)               (fast)
+========================================== ==================== ==================== ====================
+
+In release 1.2 the largest difference between a model and the block is the clock-to-output of ``scan_out[6]``
+with the board's driving cell on ``clk``: 3.582 ns in the model against 3.550 ns in the block at the slow corner,
+within the 50 ps of the specification. Without the driving cell the two agree within 6 ps.
 
 The abutment run joins each seam net's two halves with no chip wire between them and drives both copies' ``clk``,
 ``scan_en`` and ``bist_en`` from one point with no skew.

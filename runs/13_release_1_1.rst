@@ -89,6 +89,6 @@ What was not run
 
 No extraction here models floating fill, so release 1.1 is bounded by the two extractions above. The power and
 static drop of the sign-off run do not see the fill, and the figures with fill are the estimate of run 12. The
-``--release`` form of the sign-off command was not run on release 1.1. The layout picture is ``runs/layout.png``
+``--release`` form of the sign-off command was not run on release 1.1. The layout picture is ``runs/13_layout.png``
 (Metal2, its fill and the TopMetal1 straps over the whole die) and ``runs/13_fill_detail.png`` (Metal2 and its
 fill over 200 um at the north edge of the SRAM at x = 1,106 um, y = 276 to 467 um).

@@ -28,6 +28,9 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 11   `11_release`_           frozen RTL, 47,977 cells   ECO, GDS +0.818   0.000    +0.082   0      0     2,091,486 (56%)
 12   `12_fill`_              frozen RTL, 47,977 cells   fill     +0.591   0.000    +0.090   0      211   2,091,486 (56%)
 13   `13_release_1_1`_       frozen RTL, 47,977 cells   fill     +0.588   0.000    +0.091   0      1     2,091,486 (56%)
+14   `14_power_1_0`_         frozen RTL, 47,977 cells   power    --       --       --       --     --    --
+15   `15_gating`_            gated RTL, 42,148 cells    fill     +1.052   0.000    +0.053   0      1     2,057,926 (55%)
+16   `16_release_1_2`_       gated RTL, 42,148 cells    fill     +1.052   0.000    +0.053   0      1     2,057,945 (55%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -35,7 +38,10 @@ number of global-route edges short of tracks after the router's own extra passes
 layout of run 11 and change nothing else. Their WNS and hold are timed with our own extraction, which counts the
 fill (grounded), because the sign-off extraction leaves it out and gives the figures of run 11. Their DRC column
 counts the kit's deck on the filled GDS: run 12 is trial C, and the one marker of run 13 is the TopMetal2 density
-minimum, which is left to the chip.
+minimum, which is left to the chip. Run 14 reads the power of release 1.0 and lays nothing out. Runs 15 and 16 are
+release 1.2, the RTL with its two patches and inferred clock gates ("gated RTL"). Their WNS and hold are the
+sign-off run's, without fill: run 15 that of the first whole sign-off of attempt C, before the last port clock step,
+and run 16 that of the release run. The one DRC marker is again the TopMetal2 density minimum.
 
 .. _01_standin: 01_standin.rst
 .. _02_plan: 02_plan.rst
@@ -50,6 +56,9 @@ minimum, which is left to the chip.
 .. _11_release: 11_release.rst
 .. _12_fill: 12_fill.rst
 .. _13_release_1_1: 13_release_1_1.rst
+.. _14_power_1_0: 14_power_1_0.rst
+.. _15_gating: 15_gating.rst
+.. _16_release_1_2: 16_release_1_2.rst
 
 Floorplan
 ---------

@@ -27,3 +27,17 @@ fde-filled,setup_slack_ns,0.817753
 fde-filled,synth_cells,47977
 fde-filled,timed_endpoints,46276
 fde-filled,wire_length_um,4.62332e+06
+fde-lowpower,bench_cycles,151657
+fde-lowpower,bench_evals_per_lane_cycle,0.6246
+fde-lowpower,cell_area_um2,956739
+fde-lowpower,core_area_um2,3.71184e+06
+fde-lowpower,die_area_um2,3.73374e+06
+fde-lowpower,excepted_endpoints,0
+fde-lowpower,exceptions,1
+fde-lowpower,hold_slack_ns,0.053292
+fde-lowpower,period_ns,8.7
+fde-lowpower,power_mw,62.2758
+fde-lowpower,setup_slack_ns,1.05247
+fde-lowpower,synth_cells,42148
+fde-lowpower,timed_endpoints,48467
+fde-lowpower,wire_length_um,4.55707e+06
