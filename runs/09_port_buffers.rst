@@ -1,5 +1,5 @@
 09: port buffers by ECO, and the first sign-off that passes
-==========================================================
+===========================================================
 
 Run 08 failed sign-off's electrical check on 27 ports that met a register or inner logic with no buffer
 between. The ECO stage (``flow/eco.tcl``) now works on the routed database of run 08: it gives 66 ports a

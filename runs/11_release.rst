@@ -56,7 +56,7 @@ Setup                        +0.818 ns, func, slow (SRAM read into its capture  
                              register)
 Hold                         +0.082 ns, fast (decoder into a tile bank's A_DIN)   32 ps over the uncertainty
 Port registers, 100 ps rule  88 / 66 / 61 ps from the mean, slow / typ / fast     12 ps at the slow corner
-Clock tree, all sinks        insertion 1.83 ns, skew 0.24 ns (slow)              0.87 ns and 0.36 ns
+Clock tree, all sinks        insertion 1.83 ns, skew 0.24 ns (slow)               0.87 ns and 0.36 ns
 Electrical                   slew 0.34 of 0.60 ns, capacitance 37 of 64 fF,       fan-out at its limit
                              fan-out 8 of 8, every port buffered
 Routing and antennas         no violation, no open, no short                      clean
@@ -64,7 +64,7 @@ IR drop                      0.152% VDD, 0.110% VSS                             
 DRC, LVS                     clean                                                clean
 Four-state, scan shift       every output known after reset, 8 chains pass        pass
 Liberty models               within 5.3 ps of the block                           45 ps
-Two abutted copies           seam hold +0.448 ns, seam setup +4.98 ns            pass
+Two abutted copies           seam hold +0.448 ns, seam setup +4.98 ns             pass
 Pass-through latency         3 edges on both links                                exact
 ============================ ==================================================== ==========================
 
