@@ -1,4 +1,5 @@
-include = "signoff/fde.limits.toml"
+# What the releases share. Each configuration includes its speed grade's limits and its functional mode beside
+# this file.
 # A whole run takes about 40 minutes, most of it in the kit's full DRC deck, so every tool gets twice its
 # time-out.
 patience = 2
@@ -11,10 +12,6 @@ model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fde_func.sdc"]
 
 [[mode]]
 name = "shift"
