@@ -1,5 +1,5 @@
 # Release 1.1: the release 1.0 layout with its fill, added by the ECO in eco/
-include = ["signoff/fde.limits.toml", "signoff/fde.design.toml"]
+include = ["signoff/fde.limits.toml", "signoff/fde.func.toml", "signoff/fde.design.toml"]
 design = "designs/fde.json"
 name = "fde-filled"
 
@@ -7,10 +7,6 @@ name = "fde-filled"
 synth = "build/fde/synth/fde.v"
 def = "build/fde/filled/fde.def"
 gds = "build/fde/filled/fde.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fde_func.sdc"]
 
 # Fill goes onto Metal1 to TopMetal1, so those layers are left out of the list. The unchanged wiring on them is
 # held by the own check fill_only, which compares the filled DEF with the start line by line outside its FILLS

@@ -1,6 +1,6 @@
 # Release 1.2: the block laid out again with the clock gates that synthesis infers, then filled by the fill ECO
 # of release 1.1
-include = ["signoff/fde.limits.toml", "signoff/fde.design.toml"]
+include = ["signoff/fde.limits.toml", "signoff/fde.func.toml", "signoff/fde.design.toml"]
 design = "designs/fde-lowpower.json"
 name = "fde-lowpower"
 
@@ -8,10 +8,6 @@ name = "fde-lowpower"
 synth = "build/fde-lowpower/synth/fde.v"
 def = "build/fde-lowpower/filled/fde.def"
 gds = "build/fde-lowpower/filled/fde.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fde_func.sdc"]
 
 # As in release 1.1, fill goes onto Metal1 to TopMetal1, and the own check fill_only holds the wiring on them.
 [frozen]

@@ -1,4 +1,4 @@
-# What the releases share. Each configuration includes its speed grade's limits and its functional mode beside
+# What the releases share. Each configuration includes its speed grade's limits and functional mode ahead of
 # this file.
 # A whole run takes about 40 minutes, most of it in the kit's full DRC deck, so every tool gets twice its
 # time-out.
