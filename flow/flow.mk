@@ -3,19 +3,26 @@
 # which is rewritten only when a sum differs.
 
 # Each release is laid out in a build folder of its own, and the folder selects its settings. build/fde is
-# release 1.0 (and 1.1, its fill ECO), build/fde-lowpower release 1.2, and folders named after it hold its trials.
+# release 1.0 (and 1.1, its fill ECO), build/fde-lowpower release 1.2, build/fde-125 release 1.3, and folders
+# named after them hold their trials.
 FDE_BUILD ?= build/fde
 FDE_RTL ?= $(sort $(wildcard rtl/*.sv))
 FDE_DESIGN := designs/fde.json
 FDE_SETTINGS := flow/settings.tcl
 FDE_FLOORPLAN_STEPS := floorplan scan_swap macros pins
 FDE_ECO_STEPS := eco checks
+# the functional mode's constraints, with the core clock of the release's speed grade
+FDE_FUNC_SDC := constraints/fde_func.sdc
 ifneq ($(filter build/fde-lowpower%,$(FDE_BUILD)),)
 include flow/lowpower.mk
 endif
+ifneq ($(filter build/fde-125%,$(FDE_BUILD)),)
+include flow/lowpower.mk
+include flow/grade125.mk
+endif
 
 include tools/tools.mk
-FDE_CONSTRAINTS := constraints/fde_common.sdc constraints/fde_func.sdc constraints/fde_shift.sdc
+FDE_CONSTRAINTS := constraints/fde_common.sdc $(FDE_FUNC_SDC) constraints/fde_shift.sdc
 FDE_FLOW := flow/flow.mk $(FDE_SETTINGS) flow/setup.tcl flow/run.tcl tools/tools.mk tools/layout_checks.tcl \
 	tools/layout_options.tcl $(FDE_RELEASE_FILES)
 FDE_FINAL := $(FDE_BUILD)/final
@@ -25,7 +32,7 @@ FDE_SIGNOFF_CONFIG ?= signoff/fde.toml
 SIGNOFF_SCRIPTS ?= own_checks_self_test own_checks density
 
 .PHONY: synth floorplan pdn global_place detail_place clock_tree tree_repair global_route detail_route eco final \
-	layout_picture final_picture check_floorplan check_floorplan_self_test signoff FORCE
+	layout_picture final_picture check_floorplan check_floorplan_self_test signoff_final FORCE
 
 synth: $(FDE_BUILD)/synth/fde.v
 floorplan: $(FDE_BUILD)/floorplan.odb
@@ -71,28 +78,28 @@ $(FDE_BUILD)/synth/inputs.sum: FORCE
 
 $(FDE_BUILD)/synth/fde.v: $(FDE_BUILD)/synth/inputs.sum
 	@mkdir -p $(FDE_BUILD)/logs && date +%s > $(FDE_BUILD)/logs/synth.start
-	$(call synthesize,$(@D),constraints/fde_func.sdc,$(FDE_RTL)) || { rm -f $@; exit 1; }
+	$(call synthesize,$(@D),$(FDE_FUNC_SDC),$(FDE_RTL)) || { rm -f $@; exit 1; }
 
 # floorplan, macros, pins and the scan flops
 $(FDE_BUILD)/floorplan.sum: $(FDE_BUILD)/synth/fde.v FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) $(FDE_FLOORPLAN_STEPS:%=flow/%.tcl))
 
 $(FDE_BUILD)/floorplan.odb: $(FDE_BUILD)/floorplan.sum
-	$(call stage,floorplan,$(FDE_FLOORPLAN_STEPS),,constraints/fde_func.sdc)
+	$(call stage,floorplan,$(FDE_FLOORPLAN_STEPS),,$(FDE_FUNC_SDC))
 
 # power grid
 $(FDE_BUILD)/pdn.sum: $(FDE_BUILD)/floorplan.odb FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/power.tcl)
 
 $(FDE_BUILD)/pdn.odb: $(FDE_BUILD)/pdn.sum
-	$(call stage,pdn,power,$(FDE_BUILD)/floorplan.odb,constraints/fde_func.sdc)
+	$(call stage,pdn,power,$(FDE_BUILD)/floorplan.odb,$(FDE_FUNC_SDC))
 
 # Global placement and the scan chains, then the checks that CI holds the layout to in both modes.
 $(FDE_BUILD)/global.sum: $(FDE_BUILD)/pdn.odb FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/global.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/checks.tcl)
 
 $(FDE_BUILD)/global.odb: $(FDE_BUILD)/global.sum
-	$(call stage,global,global checks,$(FDE_BUILD)/pdn.odb,constraints/fde_func.sdc)
+	$(call stage,global,global checks,$(FDE_BUILD)/pdn.odb,$(FDE_FUNC_SDC))
 	$(call check,global_shift,checks,$@,constraints/fde_shift.sdc)
 
 # repair, detailed placement and the placed figures
@@ -100,49 +107,49 @@ $(FDE_BUILD)/placed.sum: $(FDE_BUILD)/global.odb FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/detail.tcl flow/checks.tcl)
 
 $(FDE_BUILD)/placed.odb: $(FDE_BUILD)/placed.sum
-	$(call stage,placed,detail checks,$(FDE_BUILD)/global.odb,constraints/fde_func.sdc)
+	$(call stage,placed,detail checks,$(FDE_BUILD)/global.odb,$(FDE_FUNC_SDC))
 
 # clock tree
 $(FDE_BUILD)/tree.sum: $(FDE_BUILD)/placed.odb FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/tree.tcl)
 
 $(FDE_BUILD)/tree.odb: $(FDE_BUILD)/tree.sum
-	$(call stage,tree,tree,$(FDE_BUILD)/placed.odb,constraints/fde_func.sdc)
+	$(call stage,tree,tree,$(FDE_BUILD)/placed.odb,$(FDE_FUNC_SDC))
 
 # repair behind the tree, at both corners
 $(FDE_BUILD)/repaired.sum: $(FDE_BUILD)/tree.odb FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/repair.tcl flow/timing_reports.tcl)
 
 $(FDE_BUILD)/repaired.odb: $(FDE_BUILD)/repaired.sum
-	$(call stage,repaired,repair,$(FDE_BUILD)/tree.odb,constraints/fde_func.sdc)
+	$(call stage,repaired,repair,$(FDE_BUILD)/tree.odb,$(FDE_FUNC_SDC))
 
 # global route, its repair and the antenna diodes
 $(FDE_BUILD)/groute.sum: $(FDE_BUILD)/repaired.odb FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/groute.tcl flow/timing_reports.tcl)
 
 $(FDE_BUILD)/groute.odb: $(FDE_BUILD)/groute.sum
-	$(call stage,groute,groute,$(FDE_BUILD)/repaired.odb,constraints/fde_func.sdc)
+	$(call stage,groute,groute,$(FDE_BUILD)/repaired.odb,$(FDE_FUNC_SDC))
 
 # detailed route
 $(FDE_BUILD)/routed.sum: $(FDE_BUILD)/groute.odb FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/droute.tcl flow/routed_timing.tcl flow/timing_reports.tcl)
 
 $(FDE_BUILD)/routed.odb: $(FDE_BUILD)/routed.sum
-	$(call stage,routed,droute,$(FDE_BUILD)/groute.odb,constraints/fde_func.sdc,routed_timing)
+	$(call stage,routed,droute,$(FDE_BUILD)/groute.odb,$(FDE_FUNC_SDC),routed_timing)
 
 # ECO on the routed database
 $(FDE_BUILD)/eco.sum: $(FDE_BUILD)/routed.odb FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) $(FDE_ECO_STEPS:%=flow/%.tcl) flow/routed_timing.tcl flow/timing_reports.tcl)
 
 $(FDE_BUILD)/eco.odb: $(FDE_BUILD)/eco.sum
-	$(call stage,eco,$(FDE_ECO_STEPS),$(FDE_BUILD)/routed.odb,constraints/fde_func.sdc,routed_timing)
+	$(call stage,eco,$(FDE_ECO_STEPS),$(FDE_BUILD)/routed.odb,$(FDE_FUNC_SDC),routed_timing)
 
 # fill and the hand-off views
 $(FDE_BUILD)/final.sum: $(FDE_BUILD)/eco.odb FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/final.tcl flow/final_views.tcl flow/timing_reports.tcl)
 
 $(FDE_BUILD)/final.odb: $(FDE_BUILD)/final.sum
-	$(call stage,final,final,$(FDE_BUILD)/eco.odb,constraints/fde_func.sdc,final_views)
+	$(call stage,final,final,$(FDE_BUILD)/eco.odb,$(FDE_FUNC_SDC),final_views)
 
 $(FDE_FINAL)/fde.def $(FDE_FINAL)/fde.v: $(FDE_BUILD)/final.odb
 
@@ -162,14 +169,15 @@ $(FDE_FINAL)/fde.png: $(FDE_FINAL)/fde.def flow/picture.tcl
 	FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
 		> $(FDE_BUILD)/logs/final_picture.log 2>&1
 
-# The whole sign-off from a clean checkout: every stage to the GDS, the ECO included, then the sign-off
-# command on eight cores and the make targets of the project's own checks in SIGNOFF_SCRIPTS, on the sign-off
-# run's extraction. All of them run even when one fails, and the last lines name each that failed.
+# The sign-off of the final layout from a clean checkout: every stage to the GDS, the ECO included, then the
+# sign-off command on SIGNOFF_THREADS cores and the make targets of the project's own checks in SIGNOFF_SCRIPTS, on
+# the sign-off run's extraction. All of them run even when one fails, and the last lines name each that failed.
 SIGNOFF_OPTIONS ?= --record
-signoff: final
+SIGNOFF_THREADS ?= 8
+signoff_final: final
 	@rm -f $(FDE_BUILD)/signoff.failed $(CHECK_BUILD)/times.txt
 	@date +%s > $(FDE_BUILD)/logs/signoff.start
-	signoff run $(FDE_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS) || echo "signoff run" >> $(FDE_BUILD)/signoff.failed
+	signoff run $(FDE_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo "signoff run" >> $(FDE_BUILD)/signoff.failed
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target CHECK_PARASITICS=signoff || echo $$target >> $(FDE_BUILD)/signoff.failed; done
 	python3 scripts/stage_times.py $(FDE_BUILD)/logs build/signoff/fde build/checks > $(FDE_BUILD)/stage_times.txt
 	@cat $(FDE_BUILD)/stage_times.txt
