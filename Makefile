@@ -2,10 +2,9 @@
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
 
-# make signoff: release 1.0, then the filled block of release 1.1, then release 1.2 from its own build folder,
-# each with its own checks
-SIGNOFF_SCRIPTS ?= own_checks_self_test own_checks density filled_signoff lowpower_signoff
+# make signoff: every release, each with its own checks (see the rule below)
 LOWPOWER_BUILD := build/fde-lowpower
+GRADE125_BUILD := build/fde-125
 
 include flow/flow.mk
 -include models/models.mk
@@ -20,8 +19,37 @@ include scripts/lowpower.mk
 
 SIGNOFF_CONFIG := signoff/fde.toml
 
+# make signoff builds and signs off every release, each with its own checks, in three lanes side by side: release
+# 1.0 and then its fill, release 1.1 (the two share build/fde and its hand-off folder), release 1.2 and release 1.3.
+# Each lane's sign-off command takes five of the machine's fifteen cores; the layout tool keeps its own pinned
+# thread count, so each layout is the same as when it is built alone.
+SIGNOFF_LANES := signoff_1.0_1.1 lowpower_signoff grade125_signoff
+SIGNOFF_LANE_THREADS := 5
+LANE_LOGS := build/signoff_lanes
+
+signoff:
+	@rm -rf $(LANE_LOGS) && mkdir -p $(LANE_LOGS)
+	@for lane in $(SIGNOFF_LANES); do \
+		( started=$$(date +%s); \
+		  $(MAKE) --no-print-directory $$lane SIGNOFF_THREADS=$(SIGNOFF_LANE_THREADS) > $(LANE_LOGS)/$$lane.log 2>&1; \
+		  echo "$$? $$(( $$(date +%s) - started ))" > $(LANE_LOGS)/$$lane.status ) & \
+	done; wait
+	@failed=""; for lane in $(SIGNOFF_LANES); do \
+		read status seconds < $(LANE_LOGS)/$$lane.status; \
+		echo "== $$lane: exit $$status, $$((seconds / 60)) minutes (log $(LANE_LOGS)/$$lane.log)"; \
+		grep -h "^SIGNOFF \|^release .* failed\|own checks.*: all of\|own checks.* failed\|^failed:\|^signoff: " $(LANE_LOGS)/$$lane.log; \
+		test "$$status" = 0 || failed="$$failed $$lane"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every lane passed"
+
+# release 1.0, then the filled block of release 1.1
+signoff_1.0_1.1:
+	$(MAKE) --no-print-directory signoff_final
+	$(MAKE) --no-print-directory filled_signoff
+
 .PHONY: help ci model_check cases_check function layout_ci equiv early signoff lowpower lowpower_function \
-	lowpower_signoff handoff handoff_1.1
+	lowpower_signoff grade125 grade125_function grade125_signoff handoff handoff_1.2 handoff_1.1 signoff_1.0 \
+	signoff_1.0_1.1
 
 help:
 	@echo "make ci            the project's test command (what CI runs)"
@@ -31,14 +59,17 @@ help:
 	@echo "make early         constraints and taps of the placed layout"
 	@echo "make model         the protocol models (outside CI)"
 	@echo "make lowpower      release 1.2 with its fill, in $(LOWPOWER_BUILD)"
-	@echo "make handoff       the hand-off views of release 1.2 into $(LOWPOWER_BUILD)/handoff: the filled"
-	@echo "                   layout and our own extraction of it, because the sign-off extraction leaves the fill out"
+	@echo "make grade125      release 1.3, the 125 MHz grade, with its fill, in $(GRADE125_BUILD)"
+	@echo "make handoff       the hand-off views of release 1.3 into $(GRADE125_BUILD)/handoff: the filled"
+	@echo "                   layout and our own extraction of it, because the sign-off extraction leaves the fill out,"
+	@echo "                   with the constraints of both clock periods"
+	@echo "make handoff_1.2   the hand-off views of release 1.2 into $(LOWPOWER_BUILD)/handoff, in the same way"
 	@echo "make handoff_1.1   the hand-off views of release 1.1 into build/fde/handoff, in the same way"
 	@echo "make handoff_1.0   the hand-off views of release 1.0 into build/fde/handoff: the final layout and its"
 	@echo "                   sign-off extraction"
 	@echo "make signoff       every release from a clean checkout, each signed off with its own checks"
-	@echo "Targets of a release 1.2 layout take FDE_BUILD=$(LOWPOWER_BUILD). The own checks take CHECK_FINAL"
-	@echo "for the filled layout, and the final one by default."
+	@echo "Targets of a release 1.2 layout take FDE_BUILD=$(LOWPOWER_BUILD), of release 1.3 FDE_BUILD=$(GRADE125_BUILD)."
+	@echo "The own checks take CHECK_FINAL for the filled layout, and the final one by default."
 
 # reference model and generated cases
 model_check:
@@ -70,7 +101,22 @@ lowpower_function:
 lowpower_signoff:
 	$(MAKE) --no-print-directory FDE_BUILD=$(LOWPOWER_BUILD) filled_signoff
 
+# release 1.3, the 125 MHz grade, from its own build folder
+grade125:
+	$(MAKE) --no-print-directory FDE_BUILD=$(GRADE125_BUILD) filled filled_extraction
+
+# the testbench, coverage and mutants on the patched RTL, with the bench clocked at 8.00 ns
+grade125_function:
+	$(MAKE) --no-print-directory FDE_BUILD=$(GRADE125_BUILD) lowpower_rtl
+	signoff run signoff/fde-125.toml --only lock,design,bench,coverage,mutants --out build/signoff/fde-125_function
+
+grade125_signoff:
+	$(MAKE) --no-print-directory FDE_BUILD=$(GRADE125_BUILD) filled_signoff
+
 handoff:
+	$(MAKE) --no-print-directory FDE_BUILD=$(GRADE125_BUILD) handoff_filled
+
+handoff_1.2:
 	$(MAKE) --no-print-directory FDE_BUILD=$(LOWPOWER_BUILD) handoff_filled
 
 handoff_1.1:

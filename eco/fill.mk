@@ -126,13 +126,13 @@ OWN_SELF_TESTS += fill_only_self_test
 FILLED_RELEASE ?= 1.1
 FILLED_SIGNOFF_CONFIG ?= signoff/fde-filled.toml
 FILLED_SIGNOFF_NAME ?= fde-filled
-FILLED_CHECKS := fill_only own_checks density seam_drc
+FILLED_CHECKS := fill_only own_checks density seam_drc $(FILLED_EXTRA_CHECKS)
 FILLED_CHECK_BUILD ?= build/checks_1.1
 FILLED_DENSITY := --strict --allow TopMetal2=TM2.c
 
 filled_signoff: filled filled_extraction
 	date +%s > $(FILL_BUILD)/logs/signoff.start
-	failed=""; signoff run $(FILLED_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS) || failed="signoff run"; \
+	failed=""; signoff run $(FILLED_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || failed="signoff run"; \
 	$(MAKE) --no-print-directory filled_checks CHECK_FINAL=$(FILL_BUILD) CHECK_PARASITICS=filled \
 		CHECK_BUILD=$(FILLED_CHECK_BUILD) DENSITY_OPTIONS="$(FILLED_DENSITY)" || failed="$$failed, own checks"; \
 	if [ -n "$$failed" ]; then echo "release $(FILLED_RELEASE) failed: $$failed"; exit 1; fi

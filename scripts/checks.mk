@@ -113,7 +113,7 @@ endef
 
 clock_tree_check:
 	$(call need,$(CHECK_DEF) $(CHECK_SPEF))
-	$(call clock_tree_run,$(CHECK_DEF),spef_of,constraints/fde_func.sdc,$(CHECK_BUILD)/clock_tree)
+	$(call clock_tree_run,$(CHECK_DEF),spef_of,$(FDE_FUNC_SDC),$(CHECK_BUILD)/clock_tree)
 
 # The bad input is a small layout whose input register hangs behind five delay cells.
 clock_tree_check_self_test:
@@ -138,7 +138,7 @@ define views_check_run
 		--modes "$(foreach base,$(4),$(VIEWS_CONTEXTS:%=$(base)_%))" $(9) $(if $(10),--expect $(10))
 endef
 
-MODE_SDC_func := constraints/fde_func.sdc
+MODE_SDC_func := $(FDE_FUNC_SDC)
 MODE_SDC_shift := constraints/fde_shift.sdc
 LAYER_MAP := $(FDE_VIEWS)/sg13g2.map
 
@@ -187,7 +187,7 @@ endef
 abutment:
 	$(call need,$(FDE_HANDOFF)/MANIFEST $(FDE_HANDOFF)/fde.v $(ABUTMENT_CORNERS:%=$(FDE_HANDOFF)/fde_%.spef))
 	@grep "^release \|^def \|^parasitics " $(FDE_HANDOFF)/MANIFEST
-	$(call abutment_run,$(FDE_HANDOFF)/fde.v,handoff_block_spef,func shift,constraints/fde_func.sdc constraints/fde_shift.sdc,$(CHECK_BUILD)/abutment)
+	$(call abutment_run,$(FDE_HANDOFF)/fde.v,handoff_block_spef,func shift,$(FDE_FUNC_SDC) constraints/fde_shift.sdc,$(CHECK_BUILD)/abutment)
 
 # The bad input is a small block whose input register is clocked long after its output register.
 abutment_self_test:
@@ -257,7 +257,7 @@ BENCH_WORK := $(CHECK_BUILD)/bench_monitors
 BENCH_RUNS := $(shell python3 scripts/bench_monitors.py runs | cut -d' ' -f1)
 bench_plusargs = $(shell python3 scripts/bench_monitors.py runs | grep '^$(1) ' | cut -d' ' -f2-)
 
-.PHONY: bench_monitors bench_monitors_self_test
+.PHONY: bench_monitors bench_monitors_self_test path_groups path_groups_self_test sram_inputs
 
 $(BENCH_WORK)/%.log: FORCE
 	@mkdir -p $(@D)
@@ -275,10 +275,59 @@ bench_monitors_self_test:
 
 OWN_CHECKS += bench_monitors
 OWN_SELF_TESTS += bench_monitors_self_test
+OWN_SELF_TESTS += path_groups_self_test sdc_grade_self_test
+
+# The functional constraints of the 125 MHz grade are those of 8.70 ns with the core clock at 8.00 ns.
+.PHONY: sdc_grade sdc_grade_self_test
+sdc_grade:
+	python3 scripts/sdc_grade.py --base constraints/fde_func.sdc --grade constraints/fde_func_125.sdc --period 8.00
+
+# The bad copy has the clock at 8.10 ns and an up-link budget of 2.9 ns.
+sdc_grade_self_test:
+	python3 scripts/sdc_grade.py --base constraints/fde_func.sdc --grade $(CHECK_CASES)/sdc_grade_bad/fde_func_125.sdc \
+		--period 8.00 --expect $(CHECK_CASES)/sdc_grade_bad/expected_misses.txt
+
+# Setup and hold paths by path group (scripts/path_groups.py), in both modes at the slow and fast corners, for the
+# run records: the worst of each group and the twenty worst setup endpoints
+PATH_GROUP_WORK := $(CHECK_BUILD)/path_groups
+define path_lists_run
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(call timing_run,scripts/path_list.tcl,$(corner),$(CHECK_DEF),$(call spef_of,$(corner)),$(MODE_SDC_$(mode)),$(PATH_GROUP_WORK)/$(mode)_$(corner))
+	))
+endef
+
+path_groups:
+	$(call need,$(CHECK_DEF) $(CHECK_SPEF))
+	@mkdir -p $(PATH_GROUP_WORK)
+	$(path_lists_run)
+	python3 scripts/path_groups.py --out $(PATH_GROUP_WORK)/groups.txt \
+		--lists $(foreach corner,slow fast,$(foreach mode,func shift,$(mode)_$(corner)=$(PATH_GROUP_WORK)/$(mode)_$(corner).txt))
+
+# Every SRAM input's worst setup and hold, and the bank arbiter's address paths in full, at the slow and fast
+# corners, for the run records
+define sram_inputs_run
+	$(foreach corner,slow fast,$(call timing_run,scripts/sram_inputs.tcl,$(corner),$(CHECK_DEF),$(call spef_of,$(corner)),$(MODE_SDC_func),$(PATH_GROUP_WORK)/sram_$(corner))
+	)
+endef
+
+sram_inputs:
+	$(call need,$(CHECK_DEF) $(CHECK_SPEF))
+	@mkdir -p $(PATH_GROUP_WORK)
+	rm -f $(PATH_GROUP_WORK)/sram_*.txt.paths
+	$(sram_inputs_run)
+	@for corner in slow fast; do test "$$(cat $(PATH_GROUP_WORK)/sram_$$corner.log.status)" = 0 \
+		|| { echo "sram_inputs: the $$corner session failed"; exit 1; }; grep -v "^#" $(PATH_GROUP_WORK)/sram_$$corner.txt; done
+
+# The bad lists: one stops before its end, one holds a line that does not parse.
+path_groups_self_test:
+	@for list in $(CHECK_CASES)/path_groups_bad/*.txt; do \
+		if python3 scripts/path_groups.py --lists bad=$$list > $(CHECK_BUILD)/path_groups_bad.log 2>&1; then \
+			echo "path_groups: $$list passed"; exit 1; fi; \
+		cat $(CHECK_BUILD)/path_groups_bad.log; \
+	done; echo "self-test path_groups: every bad list failed"
 
 # the ten worst setup endpoints of the functional mode at the slow corner, for the run records
 worst_paths:
 	$(call need,$(CHECK_DEF) $(CHECK_SPEF))
 	@mkdir -p $(CHECK_BUILD)/worst_paths
-	$(call timing_run,scripts/worst_paths.tcl,slow,$(CHECK_DEF),$(call spef_of,slow),constraints/fde_func.sdc,$(CHECK_BUILD)/worst_paths/func_slow)
+	$(call timing_run,scripts/worst_paths.tcl,slow,$(CHECK_DEF),$(call spef_of,slow),$(FDE_FUNC_SDC),$(CHECK_BUILD)/worst_paths/func_slow)
 	@test "$$(cat $(CHECK_BUILD)/worst_paths/func_slow.log.status)" = 0 && head -10 $(CHECK_BUILD)/worst_paths/func_slow.txt

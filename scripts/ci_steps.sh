@@ -41,10 +41,13 @@ signoff_verdict build/ci/function.log make --no-print-directory function &
 function_job=$!
 signoff_verdict build/ci/lowpower_function.log make --no-print-directory lowpower_function &
 lowpower_function_job=$!
+signoff_verdict build/ci/grade125_function.log make --no-print-directory grade125_function &
+grade125_function_job=$!
 
 step model make --no-print-directory model_check
 step cases make --no-print-directory cases_check
 step floorplan_self_test make --no-print-directory check_floorplan_self_test
+step sdc_grade make --no-print-directory sdc_grade
 step layout make --no-print-directory global_place
 step floorplan make --no-print-directory check_floorplan FDE_CHECKED=build/fde/global.def
 step equivalence make --no-print-directory equiv
@@ -68,22 +71,24 @@ for check in "${checks[@]}"; do
     report "$check" "$status" "$seconds"
 done
 
-# release 1.2 in its own build folder: the layout to GDS, its equivalence with the patched RTL, the gates'
-# enables on the workload and the port registers against the mean clock arrival
-lowpower=build/fde-lowpower
-step lowpower_layout make --no-print-directory final FDE_BUILD=$lowpower
-step lowpower_equivalence make --no-print-directory equiv FDE_BUILD=$lowpower EQUIV_NETLIST=$lowpower/final/fde.v
+# The newest release, 1.3, in its own build folder: the layout to GDS, its equivalence with the patched RTL, its
+# early check at 8.00 ns, the gates' enables on the workload and the port registers against the mean clock arrival
+grade=build/fde-125
+step grade125_layout make --no-print-directory final FDE_BUILD=$grade
+step grade125_equivalence make --no-print-directory equiv FDE_BUILD=$grade EQUIV_NETLIST=$grade/final/fde.v
 started=$SECONDS
-signoff_verdict build/ci/lowpower_early.log make --no-print-directory early FDE_BUILD=$lowpower \
-    SIGNOFF_CONFIG=signoff/fde-lowpower.toml
-report lowpower_early $? $((SECONDS - started))
-step lowpower_gate_activity make --no-print-directory gate_activity FDE_BUILD=$lowpower
-step lowpower_clock_tree make --no-print-directory clock_tree_check FDE_BUILD=$lowpower CHECK_BUILD=build/ci/lowpower
+signoff_verdict build/ci/grade125_early.log make --no-print-directory early FDE_BUILD=$grade \
+    SIGNOFF_CONFIG=signoff/fde-125.toml
+report grade125_early $? $((SECONDS - started))
+step grade125_gate_activity make --no-print-directory gate_activity FDE_BUILD=$grade
+step grade125_clock_tree make --no-print-directory clock_tree_check FDE_BUILD=$grade CHECK_BUILD=build/ci/grade125
 
 wait $function_job
 report function $? $((SECONDS - started_function))
 wait $lowpower_function_job
 report lowpower_function $? $((SECONDS - started_function))
+wait $grade125_function_job
+report grade125_function $? $((SECONDS - started_function))
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

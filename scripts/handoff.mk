@@ -10,8 +10,8 @@ HANDOFF_RELEASE ?= $(if $(filter filled,$(HANDOFF_PARASITICS)),$(FILLED_RELEASE)
 HANDOFF_SIGNOFF ?= $(if $(filter $(HANDOFF_FILLED),$(CHECK_FINAL)),build/signoff/$(FILLED_SIGNOFF_NAME),build/signoff/fde)
 HANDOFF_OWN_EXTRACTION ?= $(CHECK_FINAL)/parasitics
 HANDOFF_BUILD := $(CHECK_BUILD)/handoff
-HANDOFF_MODES := func shift
-HANDOFF_VIEWS_MODE := constraints/fde_func.sdc
+HANDOFF_MODES ?= func shift
+HANDOFF_VIEWS_MODE := $(FDE_FUNC_SDC)
 HANDOFF_FILES := fde.gds fde.v fde_physical.v fde.lef MANIFEST $(CHECK_CORNERS:%=fde_%.lib) \
 	$(CHECK_CORNERS:%=fde_%.spef) $(HANDOFF_MODES:%=fde_%.sdc)
 HANDOFF_LEF := $(FDE_VIEWS)/lef/sg13g2_stdcell.lef $(FDE_SRAMS:%=$(FDE_VIEWS)/lef/%.lef)
@@ -47,10 +47,10 @@ define handoff_run
 	python3 scripts/views.py constraints --mode $(HANDOFF_VIEWS_MODE) --views-sdc $(HANDOFF_BUILD)/views.sdc \
 		--measure-sdc $(HANDOFF_BUILD)/measure.sdc
 	$(foreach corner,$(CHECK_CORNERS),$(call timing_run,scripts/views.tcl,$(corner),$(1),$(call handoff_spef,$(corner)),$(HANDOFF_BUILD)/views.sdc,$(HANDOFF_BUILD)/$(corner)_views)
-	$(call timing_run,scripts/clock_tree.tcl,$(corner),$(1),$(call handoff_spef,$(corner)),constraints/fde_func.sdc,$(HANDOFF_BUILD)/$(corner)_clock)
+	$(call timing_run,scripts/clock_tree.tcl,$(corner),$(1),$(call handoff_spef,$(corner)),$(FDE_FUNC_SDC),$(HANDOFF_BUILD)/$(corner)_clock)
 	)
 	python3 scripts/abstract_outline.py --def $(1) --lef $(HANDOFF_BUILD)/slow_views.lef --out $(FDE_HANDOFF)/fde.lef
-	$(foreach mode,$(HANDOFF_MODES),python3 scripts/handoff.py constraints --def $(1) --mode constraints/fde_$(mode).sdc --work $(HANDOFF_BUILD) --corners "$(CHECK_CORNERS)" --out $(FDE_HANDOFF)/fde_$(mode).sdc
+	$(foreach mode,$(HANDOFF_MODES),python3 scripts/handoff.py constraints --def $(1) --mode $(MODE_SDC_$(mode)) --work $(HANDOFF_BUILD) --corners "$(CHECK_CORNERS)" --out $(FDE_HANDOFF)/fde_$(mode).sdc
 	$(call timing_run,scripts/handoff.tcl,slow,$(1),$(call handoff_spef,slow),$(FDE_HANDOFF)/fde_$(mode).sdc,$(HANDOFF_BUILD)/$(mode)_constraints)
 	)
 	python3 scripts/handoff.py finish --def $(1) --gds $(3) --release $(HANDOFF_RELEASE) \

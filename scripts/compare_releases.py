@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+"""Two releases side by side, for the run records: the sign-off run's figures, our own checks' FIGURE lines and
+the cells of the final netlists by kind, as a reStructuredText table.
+
+  compare_releases.py --release NAME REPORT_JSON CHECK_FOLDER NETLIST [--release ...] [--out FILE]
+
+A missing report, figure, check log or netlist fails the table: nothing is left blank.
+"""
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+# (label, source, key, scale, format): source "signoff" reads report.json, "own" the FIGURE lines of the checks
+ROWS = [
+    ("Clock period (ns)", "signoff", "period_clk_ns", 1, "{:.2f}"),
+    ("Setup, func, slow, sign-off extraction (ns)", "signoff", "setup_slack_func_slow_1p08V_125C_ns", 1, "{:+.3f}"),
+    ("Setup, func, typ, sign-off extraction (ns)", "signoff", "setup_slack_func_typ_1p20V_25C_ns", 1, "{:+.3f}"),
+    ("Setup, func, fast, sign-off extraction (ns)", "signoff", "setup_slack_func_fast_1p32V_m40C_ns", 1, "{:+.3f}"),
+    ("Setup, shift, slow, sign-off extraction (ns)", "signoff", "setup_slack_shift_slow_1p08V_125C_ns", 1, "{:+.3f}"),
+    ("Hold, func, slow, sign-off extraction (ns)", "signoff", "hold_slack_func_slow_1p08V_125C_ns", 1, "{:+.3f}"),
+    ("Hold, func, fast, sign-off extraction (ns)", "signoff", "hold_slack_func_fast_1p32V_m40C_ns", 1, "{:+.3f}"),
+    ("Hold, shift, slow, sign-off extraction (ns)", "signoff", "hold_slack_shift_slow_1p08V_125C_ns", 1, "{:+.3f}"),
+    ("Hold, shift, fast, sign-off extraction (ns)", "signoff", "hold_slack_shift_fast_1p32V_m40C_ns", 1, "{:+.3f}"),
+    ("Setup, func, slow, with fill (ns)", "own", "slack_check:setup_slack_func_slow_ns", 1, "{:+.3f}"),
+    ("Setup, func, typ, with fill (ns)", "own", "slack_check:setup_slack_func_typ_ns", 1, "{:+.3f}"),
+    ("Setup, func, fast, with fill (ns)", "own", "slack_check:setup_slack_func_fast_ns", 1, "{:+.3f}"),
+    ("Setup, shift, slow, with fill (ns)", "own", "slack_check:setup_slack_shift_slow_ns", 1, "{:+.3f}"),
+    ("Hold, func, slow, with fill (ns)", "own", "slack_check:hold_slack_func_slow_ns", 1, "{:+.3f}"),
+    ("Hold, func, fast, with fill (ns)", "own", "slack_check:hold_slack_func_fast_ns", 1, "{:+.3f}"),
+    ("Hold, shift, slow, with fill (ns)", "own", "slack_check:hold_slack_shift_slow_ns", 1, "{:+.3f}"),
+    ("Hold, shift, fast, with fill (ns)", "own", "slack_check:hold_slack_shift_fast_ns", 1, "{:+.3f}"),
+    ("Cells after synthesis", "signoff", "synth_cells", 1, "{:,.0f}"),
+    ("Placed cells (with fill cells)", "signoff", "placed_cells", 1, "{:,.0f}"),
+    ("Logic cells", "signoff", "logic_cells", 1, "{:,.0f}"),
+    ("Cell area (um2)", "signoff", "cell_area_um2", 1, "{:,.0f}"),
+    ("Utilization (%)", "signoff", "utilisation_pct", 1, "{:.1f}"),
+    ("Power, typical corner, workload (mW)", "signoff", "power_mw", 1, "{:.2f}"),
+    ("  clock (mW)", "signoff", "clock_power_mw", 1, "{:.2f}"),
+    ("  sequential (mW)", "signoff", "sequential_power_mw", 1, "{:.2f}"),
+    ("  combinational (mW)", "signoff", "combinational_power_mw", 1, "{:.2f}"),
+    ("  SRAMs (mW)", "signoff", "macro_power_mw", 1, "{:.2f}"),
+    ("  leakage (mW)", "signoff", "leakage_power_mw", 1, "{:.3f}"),
+    ("Workload (ns)", "signoff", "workload_ns", 1, "{:,.0f}"),
+    ("Workload energy (uJ)", "signoff", "workload_energy_nj", 0.001, "{:.2f}"),
+    ("Bench cycles", "signoff", "bench_cycles", 1, "{:,.0f}"),
+    ("Static drop, worst rail (%)", "signoff", "ir_drop_pct", 1, "{:.3f}"),
+    ("Insertion delay, slow, sign-off (ns)", "signoff", "clock_latency_ns", 1, "{:.3f}"),
+    ("Clock skew, sign-off (ns)", "signoff", "clock_skew_ns", 1, "{:.3f}"),
+    ("Port skew, sign-off (ns)", "signoff", "port_skew_ns", 1, "{:.3f}"),
+    ("Insertion delay, slow, with fill (ns)", "own", "clock_tree_check:clock_insertion_ns", 1, "{:.3f}"),
+    ("Skew over all sinks, with fill (ns)", "own", "clock_tree_check:clock_skew_ns", 1, "{:.3f}"),
+    ("Port registers from the mean, slow, with fill (ps)", "own", "clock_tree_check:port_register_offset_slow_ps", 1, "{:.0f}"),
+    ("Port registers from the mean, typ, with fill (ps)", "own", "clock_tree_check:port_register_offset_typ_ps", 1, "{:.0f}"),
+    ("Port registers from the mean, fast, with fill (ps)", "own", "clock_tree_check:port_register_offset_fast_ps", 1, "{:.0f}"),
+    ("Wire length (m)", "signoff", "wire_length_um", 1e-6, "{:.3f}"),
+    ("Vias", "signoff", "vias", 1, "{:,.0f}"),
+]
+KINDS = [("buffers", r"^sg13g2_buf_"), ("inverters", r"^sg13g2_inv_"), ("delay cells", r"^sg13g2_dlygate"),
+         ("clock gates", r"^sg13g2_s?lgcp"), ("flip-flops", r"^sg13g2_s?df"), ("antenna diodes", r"^sg13g2_antenna")]
+
+
+def own_figures(folder):
+    figures = {}
+    logs = glob.glob(os.path.join(folder, "*.log"))
+    if not logs:
+        raise SystemExit(f"compare_releases: no check logs in {folder}")
+    for log in logs:
+        check = os.path.basename(log)[:-4]
+        for line in open(log, errors="replace"):
+            match = re.match(r"^(?:[a-z_]+: )?FIGURE (\S+) (\S+)$", line.strip())
+            if match:
+                figures[f"{check}:{match.group(1)}"] = float(match.group(2))
+    return figures
+
+
+def cell_kinds(netlist):
+    counts = {name: 0 for name, _ in KINDS}
+    cell = re.compile(r"^\s*(sg13g2_\w+)\s+\S+\s*\(")
+    for line in open(netlist):
+        match = cell.match(line)
+        if match:
+            for name, pattern in KINDS:
+                if re.match(pattern, match.group(1)):
+                    counts[name] += 1
+    if not any(counts.values()):
+        raise SystemExit(f"compare_releases: no cells read from {netlist}")
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--release", nargs=4, action="append", required=True,
+                        metavar=("NAME", "REPORT", "CHECKS", "NETLIST"))
+    parser.add_argument("--out")
+    args = parser.parse_args()
+    columns = []
+    for name, report, checks, netlist in args.release:
+        figures = json.load(open(report))["figures"]
+        columns.append((name, figures, own_figures(checks), cell_kinds(netlist)))
+    rows = []
+    for label, source, key, scale, form in ROWS:
+        values = []
+        for name, figures, own, _ in columns:
+            table = figures if source == "signoff" else own
+            if key not in table or table[key] is None:
+                raise SystemExit(f"compare_releases: {name} has no figure {key}")
+            values.append(form.format(float(table[key]) * scale))
+        rows.append([label] + values)
+    for kind, _ in KINDS:
+        rows.append([f"Final netlist: {kind}"] + [f"{counts[kind]:,}" for *_, counts in columns])
+    header = ["Figure"] + [name for name, *_ in columns]
+    widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)) for row in rows]
+    lines.append(rule)
+    text = "\n".join(line.rstrip() for line in lines) + "\n"
+    if args.out:
+        open(args.out, "w").write(text)
+    sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    main()
