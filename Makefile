@@ -19,16 +19,25 @@ include scripts/lowpower.mk
 
 SIGNOFF_CONFIG := signoff/fde.toml
 
-# make signoff builds and signs off every release, each with its own checks, in three lanes side by side: release
-# 1.0 and then its fill, release 1.1 (the two share build/fde and its hand-off folder), release 1.2 and release 1.3.
-# Each lane's sign-off command takes five of the machine's fifteen cores; the layout tool keeps its own pinned
-# thread count, so each layout is the same as when it is built alone.
+# make signoff builds and signs off every release, each with its own checks. It first builds the layouts one after
+# the other, each at the layout tool's pinned thread count (release 1.0 and its fill, release 1.2, release 1.3), then
+# signs them off in three lanes side by side: release 1.0 and then release 1.1 (the two share build/fde and its
+# hand-off folder), release 1.2 and release 1.3. Each lane's sign-off command takes five of the machine's fifteen
+# cores.
 SIGNOFF_LANES := signoff_1.0_1.1 lowpower_signoff grade125_signoff
 SIGNOFF_LANE_THREADS := 5
 LANE_LOGS := build/signoff_lanes
 
+signoff_builds:
+	$(MAKE) --no-print-directory final filled filled_extraction
+	$(MAKE) --no-print-directory lowpower
+	$(MAKE) --no-print-directory grade125
+
 signoff:
 	@rm -rf $(LANE_LOGS) && mkdir -p $(LANE_LOGS)
+	@started=$$(date +%s); $(MAKE) --no-print-directory signoff_builds > $(LANE_LOGS)/builds.log 2>&1 \
+		|| { echo "signoff failed: the layouts did not build (log $(LANE_LOGS)/builds.log)"; tail -20 $(LANE_LOGS)/builds.log; exit 1; }; \
+		echo "== layouts built one after the other in $$(( ($$(date +%s) - started) / 60 )) minutes (log $(LANE_LOGS)/builds.log)"
 	@for lane in $(SIGNOFF_LANES); do \
 		( started=$$(date +%s); \
 		  $(MAKE) --no-print-directory $$lane SIGNOFF_THREADS=$(SIGNOFF_LANE_THREADS) > $(LANE_LOGS)/$$lane.log 2>&1; \
@@ -49,7 +58,7 @@ signoff_1.0_1.1:
 
 .PHONY: help ci model_check cases_check function layout_ci equiv early signoff lowpower lowpower_function \
 	lowpower_signoff grade125 grade125_function grade125_signoff handoff handoff_1.2 handoff_1.1 signoff_1.0 \
-	signoff_1.0_1.1
+	signoff_1.0_1.1 signoff_builds
 
 help:
 	@echo "make ci            the project's test command (what CI runs)"
