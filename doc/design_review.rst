@@ -6,7 +6,8 @@ The plan of Alchiba-FDE was reviewed before any design work, against the Alchiba
 concrete cases through it. Only faults that could be shown with a failing case were kept. Rows R1 to R13 come from the
 review of the plan, and rows S1 to S5 from the review of the revised plan. Row D1 was found while the reset timing was
 derived for the interface document. Rows P1 to P6 come from the review of the release 1.2 plan (power recovery by
-clock gating), which showed no serious fault. Each fix is part of the Alchiba-FDE specification. A finding is serious when it
+clock gating), which showed no serious fault. The review of the release 1.3 plan has a section of its own at the end.
+Each fix is part of the Alchiba-FDE specification. A finding is serious when it
 gives wrong records, a hang or a missed target, and minor when it is wrong only in corner cases or states a figure too
 optimistically.
 
@@ -229,3 +230,92 @@ measure, which ``make signoff`` runs. The result of each row is kept in the run 
      - risk
      - Those paths are read at the slow corner once the block is placed.
      - sign-off slack of the release 1.2 layout, ``make gate_enables`` (run 15)
+
+Review of the release 1.3 plan
+==============================
+
+Rows S1 to S10 below come from the review of the release 1.3 plan (the 125 MHz speed grade of the release 1.2 block),
+which showed no serious fault. They are numbered within that review and are not the rows S1 to S5 of the revised plan
+above. The last column names the make targets and runs that cover each row; runs 17 to 20 are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 28 7 24 19
+
+   * - Row
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Power could be measured on activity taken at 115 MHz.
+     - A workload run clocked at 8.70 ns gives data toggle rates for 115 MHz while the clock pins are taken at
+       8.00 ns, so up to about 3.4 mW of the 8.7% rise is missed, more than the 2.8 mW under the bar.
+     - risk
+     - The release 1.3 design description (``designs/fde-125.json``) states 8.00 ns, at which the sign-off bench
+       runs; the run record shows the bench's clock line beside the power figure.
+     - ``power_mw`` goal of ``signoff/fde-125.toml``; run records 19 and 20
+   * - S2
+     - The expected slacks are release 1.2's placement less 0.70 ns.
+     - Layouts of this block differed by 0.19 ns on one group, and grounded fill cost 0.171 ns; a layout that lands
+       like release 1.0 leaves the pick logic at about -0.01 ns with fill.
+     - risk
+     - The figures are stated as targets; the first layout at 8.00 ns is read against them by path group.
+     - ``make path_groups`` on the placed, routed and filled layouts of 1.3 (run 18)
+   * - S3
+     - Useful skew draws on the 0.6 ns skew limit and on every SRAM input.
+     - Moving an SRAM clock early takes setup from the model writes, bitmap masks and BIST ports as well as the
+       arbiter's address, and counts against the skew over all sinks.
+     - risk
+     - Skew bounded by what the 0.6 ns limit leaves; every SRAM input read at both corners after a clock pin
+       moves. Release 1.3 closed without moving an SRAM clock pin.
+     - sign-off slack, own check ``clock_tree_check``, ``make sram_inputs`` at both corners (runs 18 and 19)
+   * - S4
+     - The SRAM's own cycle limits were not compared with 8.00 ns.
+     - The plan checked only the read into the capture register.
+     - minor
+     - The models give a minimum pulse width of 0.4 ns and no minimum period, so the read is the binding limit
+       that they state.
+     - the SRAM models' figures and the block's worst pulse width check in run record 17; read slack at 8.00 ns
+   * - S5
+     - Retiming does not reach the named paths and would break the gates.
+     - The pick logic and the gate enables are not lane arithmetic, and moving registers behind an inferred gate or
+       with a reset value loses their enable and reset.
+     - risk
+     - Retiming only on lane arithmetic shown to limit, registers behind gates or with resets kept out;
+       equivalence, scan and four-state on the retimed netlist. Release 1.3 needed no retiming, so its netlist
+       is not retimed.
+     - equivalence (``make equiv``), own checks ``scan_shift``, ``four_state_netlist`` (runs 19 and 20)
+   * - S6
+     - The worst path with fill was not named.
+     - +0.881 ns in release 1.2 is neither a read nor a gate enable, and its group is unknown.
+     - minor
+     - Named from release 1.2's filled report before layout work.
+     - ``make path_groups`` on release 1.2 at 8.00 ns (run 17)
+   * - S7
+     - Hold at the slow corner was left out of the kept targets.
+     - The SRAM input hold of 0.85 to 1.05 ns binds at the slow corner.
+     - minor
+     - Hold met at the slow and fast corners, as before.
+     - sign-off slack at both corners, own check ``slack_check`` with fill (runs 19 and 20)
+   * - S8
+     - The arbiter's address path had no figure.
+     - Only the arbiter into gate enables (+1.4 ns) was given; the address path carries about 0.8 ns of hold
+       cells.
+     - minor
+     - Its release 1.2 slack is read before any SRAM clock moves.
+     - ``make sram_inputs`` on release 1.2 at 8.00 ns (run 17) and on release 1.3 (run 18)
+   * - S9
+     - The drop figure had no base.
+     - About 0.11% implied a release 1.2 figure that the plan did not give.
+     - minor
+     - 0.099% at 62.3 mW, at most about 0.112% at the bar.
+     - sign-off IR drop of release 1.3 (runs 19 and 20)
+   * - S10
+     - The grade needs the chip at 125 MHz.
+     - The absolute port budgets hold only if the scaler's link ends close at 8.00 ns too.
+     - risk
+     - The integration notes state it; the constraints of both periods are handed off.
+     - integration notes, section Release 1.3; ``make handoff`` writes ``fde_func.sdc`` (8.00 ns) and
+       ``fde_func_115.sdc`` (8.70 ns)

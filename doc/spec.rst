@@ -959,6 +959,72 @@ no skew between them. The Liberty models at the slow, typical and fast corners m
 and clock-to-output within 50 ps of the routed block's own timing.
 
 
+Release 1.3: 125 MHz speed grade
+=================================
+
+Release 1.3 is the release 1.2 block closed at 125 MHz (8.00 ns) at the slow corner, 1.08 V, 125 C. It keeps
+release 1.2's RTL (the frozen RTL with the two patches in ``eco/lowpower``), its inferred clock gates, the outline,
+pins, macro places, power grid and cycle timing, so the workload still takes 151,657 cycles. Every other target
+stays as it is: 260 ps setup and 50 ps hold uncertainty, 5% OCV, hold at the slow and fast corners, scan shift at
+40 ns, the port budgets in absolute nanoseconds, insertion delay at most 2.7 ns, skew at most 0.6 ns, port
+registers within 100 ps of the mean at every corner, 3% static drop per rail, the density rules with fill, the
+Liberty models within 50 ps and the abutment of two copies. The grade's limits are ``signoff/fde-125.limits.toml``.
+
+The port budgets are not scaled with the period. The neighbouring copy and the chip's link ends are the same logic
+at the same clock, so a scaled budget would hand the block margin that the chip has not given. The grade therefore
+needs the chip, the scaler's link ends included, clocked at 125 MHz too. A chip that runs the block at 115 MHz
+uses the functional constraints of release 1.2's period, which the hand-off carries beside the grade's.
+
+Release 1.3 is laid out afresh in ``build/fde-125`` with the functional constraints at 8.00 ns
+(``constraints/fde_func_125.sdc``, which differs from ``constraints/fde_func.sdc`` only in the period), so synthesis
+and every repair work toward the grade's clock, and it is filled by the fill ECO of release 1.1. Its settings
+(``flow/grade125.mk``, ``flow/grade125.tcl``) lie over those of release 1.2. Releases 1.0, 1.1 and 1.2 are built as
+before and give the same files byte for byte.
+
+Port registers sit near the mean clock arrival by the tree's structure. After routing, each leaf of the tree that
+clocks port registers is moved as a whole until its port registers lie within 20 ps of the mean
+(``flow/port_tree.tcl``): an early leaf gets a delay stage in front of its driver, with the driver at the size that
+lands it best, a late leaf gets its driver at another size, and a late register behind a clock gate moves to a twin
+gate nearby on the same enable and test enable. The leaves are judged on the extracted routed tree with the slow
+corner's capacitance times 1.12 (sign-off's scale) and times 1.15 for half the fill's effect, so that the layouts
+with and without fill lie on either side of the window. The single-pin step of release 1.2 stays behind it as a
+trim, in a window of 30 ps either side of the mean judged the same way (run 18).
+
+Timing budget of the 125 MHz grade
+----------------------------------
+
+The budget is derived as that of 8.70 ns below, from the kit's Liberty tables and the plan, with the period at
+8.00 ns. Every figure that does not depend on the period is the same.
+
+================================== ==============================================================================
+Path                               Budget at 8.00 ns
+================================== ==============================================================================
+SRAM clock to captured read data   6.85 ns with the 5% derate. With 0.26 ns uncertainty and about 0.28 ns
+                                   scan-flop setup, 8.00 - 6.85 - 0.26 - 0.28 = 0.61 ns remain for wire and skew.
+                                   The SRAM models ask a minimum pulse width of 0.4 ns high and low on the clock
+                                   and state no minimum period, so at 4.00 ns high and low this read is the
+                                   binding SRAM limit that the models state.
+Lane request to SRAM address       Arbitration in the request cycle, as before. The address setup of -0.74 ns
+                                   leaves room.
+Capture register to lane           One cycle for the crossbar, about 1.4 mm of wire, in 8.00 ns.
+Clock gate enables                 A gate sees the clock before its registers, by 0.2 to 0.3 ns, so its enable has
+                                   that much less than the cycle.
+Down-link ports                    3.5 ns outside for inputs and outputs, so 8.00 - 3.5 - 0.26 = 4.24 ns inside.
+Up-link ports                      3.1 ns outside, 4.64 ns inside.
+Reset and tie pins                 3.5 ns outside, 4.24 ns inside.
+Test and BIST pins (``func``)      3.5 ns outside, 4.24 ns inside.
+Port hold side                     Unchanged: minimum input delay 0 and minimum output delay -0.1 ns, both from
+                                   the mean clock arrival at the registers.
+SRAM input hold                    Unchanged: 0.85 to 1.05 ns at the slow corner, 0.34 to 0.41 ns at the fast one.
+Link hops                          About 1 mm a cycle, in 8.00 ns.
+Shift mode                         Unchanged: every pin 10 ns outside (minimum 0 and -0.1 ns) at 40 ns.
+================================== ==============================================================================
+
+The figures of the plan for each path group at 8.00 ns (release 1.2's slacks less 0.70 ns) were targets, not a
+forecast. Run 17 reads release 1.2's routed layout at 8.00 ns and run 18 the first layout of release 1.3 against
+them.
+
+
 Verification
 ============
 

@@ -337,3 +337,25 @@ limit.
 The own checks of release 1.2 are those of release 1.1, on the filled release 1.2 layout with our own extraction
 (``make lowpower_signoff``, into ``build/checks_1.2``). The clock tree check holds the port registers to the mean
 arrival, which the gated branches move (run 15).
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's patched RTL and its testbench, unchanged. Its design description
+(``designs/fde-125.json``) states 8.00 ns, so the sign-off bench, its coverage and mutants, gatesim on both netlists
+and the workload run that gives the power check its activity all run with the clock at 8.00 ns; the workload still
+takes exactly 151,657 cycles, which the goals of ``signoff/fde-125.toml`` hold. CI runs them on every landing
+(``make grade125_function``) beside those of releases 1.0 and 1.2, and proves the final release 1.3 netlist equal
+to the patched RTL, each inferred gate read as its enable. No register was retimed and no RTL changed, so the
+equivalence, scan shift and four-state checks run on the netlist as synthesis and the layout wrote it.
+
+The layout moves a late port register behind a gate to a twin gate on the same enable and test enable nets
+(``flow/port_tree.tcl``). Its function is unchanged by construction, and the equivalence proof covers it, since the
+gates are read as their enables.
+
+The own checks of release 1.3 are those of release 1.2 on the filled release 1.3 layout with our own extraction
+(``make grade125_signoff``, into ``build/checks_1.3``), with the functional constraints at 8.00 ns wherever the
+functional mode is timed, and one more: ``make sdc_grade`` holds ``constraints/fde_func_125.sdc`` to
+``constraints/fde_func.sdc`` but for the clock period (bad input: a copy at 8.10 ns with another up-link budget).
+``make path_groups`` lists setup and hold by path group for the run records (bad inputs: a list that stops and a
+list with a line that does not parse), and ``make sram_inputs`` reads every SRAM input at both corners.
