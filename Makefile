@@ -21,11 +21,12 @@ SIGNOFF_CONFIG := signoff/fde.toml
 
 # make signoff builds and signs off every release, each with its own checks. It first builds the layouts one after
 # the other, each at the layout tool's pinned thread count (release 1.0 and its fill, release 1.2, release 1.3), then
-# signs them off in three lanes side by side: release 1.0 and then release 1.1 (the two share build/fde and its
-# hand-off folder), release 1.2 and release 1.3. Each lane's sign-off command takes five of the machine's fifteen
-# cores.
-SIGNOFF_LANES := signoff_1.0_1.1 lowpower_signoff grade125_signoff
-SIGNOFF_LANE_THREADS := 5
+# signs them off in two lanes side by side, each on seven of the machine's fifteen cores: release 1.0 and then
+# release 1.1 (the two share build/fde and its hand-off folder), and release 1.2 and then release 1.3. One sign-off
+# run holds about 9 GB of its own besides its tools; three side by side ran out of the machine's 47 GB, two fit.
+# The memory in use is logged every 30 seconds into build/signoff_lanes/memory.log.
+SIGNOFF_LANES := signoff_1.0_1.1 signoff_1.2_1.3
+SIGNOFF_LANE_THREADS := 7
 LANE_LOGS := build/signoff_lanes
 
 signoff_builds:
@@ -38,11 +39,14 @@ signoff:
 	@started=$$(date +%s); $(MAKE) --no-print-directory signoff_builds > $(LANE_LOGS)/builds.log 2>&1 \
 		|| { echo "signoff failed: the layouts did not build (log $(LANE_LOGS)/builds.log)"; tail -20 $(LANE_LOGS)/builds.log; exit 1; }; \
 		echo "== layouts built one after the other in $$(( ($$(date +%s) - started) / 60 )) minutes (log $(LANE_LOGS)/builds.log)"
-	@for lane in $(SIGNOFF_LANES); do \
+	@( while true; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; sleep 30; done ) > $(LANE_LOGS)/memory.log & \
+	sampler=$$!; \
+	for lane in $(SIGNOFF_LANES); do \
 		( started=$$(date +%s); \
 		  $(MAKE) --no-print-directory $$lane SIGNOFF_THREADS=$(SIGNOFF_LANE_THREADS) > $(LANE_LOGS)/$$lane.log 2>&1; \
 		  echo "$$? $$(( $$(date +%s) - started ))" > $(LANE_LOGS)/$$lane.status ) & \
-	done; wait
+	done; wait $$(jobs -p | grep -v "^$$sampler$$"); kill $$sampler; \
+	echo "== memory in use at most $$(sort -k2 -n $(LANE_LOGS)/memory.log | tail -1 | cut -d' ' -f2) MB of $$(free -m | awk '/^Mem:/ {print $$2}') MB (log $(LANE_LOGS)/memory.log)"
 	@failed=""; for lane in $(SIGNOFF_LANES); do \
 		read status seconds < $(LANE_LOGS)/$$lane.status; \
 		echo "== $$lane: exit $$status, $$((seconds / 60)) minutes (log $(LANE_LOGS)/$$lane.log)"; \
@@ -51,6 +55,11 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every lane passed"
 
+# release 1.2, then release 1.3; the second runs even if the first fails
+signoff_1.2_1.3:
+	@status=0; $(MAKE) --no-print-directory lowpower_signoff || status=1; \
+	$(MAKE) --no-print-directory grade125_signoff || status=1; exit $$status
+
 # release 1.0, then the filled block of release 1.1
 signoff_1.0_1.1:
 	$(MAKE) --no-print-directory signoff_final
@@ -58,7 +67,7 @@ signoff_1.0_1.1:
 
 .PHONY: help ci model_check cases_check function layout_ci equiv early signoff lowpower lowpower_function \
 	lowpower_signoff grade125 grade125_function grade125_signoff handoff handoff_1.2 handoff_1.1 signoff_1.0 \
-	signoff_1.0_1.1 signoff_builds
+	signoff_1.0_1.1 signoff_1.2_1.3 signoff_builds
 
 help:
 	@echo "make ci            the project's test command (what CI runs)"
