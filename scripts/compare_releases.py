@@ -47,7 +47,7 @@ ROWS = [
     ("Workload energy (uJ)", "signoff", "workload_energy_nj", 0.001, "{:.2f}"),
     ("Bench cycles", "signoff", "bench_cycles", 1, "{:,.0f}"),
     ("Static drop, worst rail (%)", "signoff", "ir_drop_pct", 1, "{:.3f}"),
-    ("Insertion delay, slow, sign-off (ns)", "signoff", "clock_latency_ns", 1, "{:.3f}"),
+    ("Clock latency, slow, sign-off (ns)", "signoff", "clock_latency_ns", 1, "{:.3f}"),
     ("Clock skew, sign-off (ns)", "signoff", "clock_skew_ns", 1, "{:.3f}"),
     ("Port skew, sign-off (ns)", "signoff", "port_skew_ns", 1, "{:.3f}"),
     ("Insertion delay, slow, with fill (ns)", "own", "clock_tree_check:clock_insertion_ns", 1, "{:.3f}"),

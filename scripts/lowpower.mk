@@ -1,4 +1,4 @@
-# Reports of release 1.2 for its run records
+# Reports of releases 1.2 and 1.3 for their run records
 
 .PHONY: gate_enables
 
@@ -15,3 +15,13 @@ gate_enables:
 	$(gate_enables_run)
 	@for log in $(GATE_ENABLE_WORK)/*.log; do test "$$(cat $$log.status)" = 0 || { echo "gate_enables: $$log failed"; exit 1; }; done
 	@for report in $(GATE_ENABLE_WORK)/*.txt; do echo "== $$report"; head -8 $$report; done
+
+# Release 1.2 against release 1.3 for the run record of a release run (scripts/compare_releases.py): the sign-off
+# figures, the own checks' figures with the fill and the final netlists' cells by kind. It reads what make signoff
+# leaves in build/.
+.PHONY: release_table
+release_table:
+	python3 scripts/compare_releases.py \
+		--release "1.2" build/signoff/fde-lowpower/report.json build/checks_1.2 build/fde-lowpower/final/fde.v \
+		--release "1.3" build/signoff/fde-125/report.json build/checks_1.3 build/fde-125/final/fde.v \
+		--out build/release_table.rst
