@@ -236,7 +236,7 @@ Review of the release 1.3 plan
 
 Rows S1 to S10 below come from the review of the release 1.3 plan (the 125 MHz speed grade of the release 1.2 block),
 which showed no serious fault. They are numbered within that review and are not the rows S1 to S5 of the revised plan
-above. The last column names the make targets and runs that cover each row; runs 17 to 20 are in ``runs/``.
+above. The last column names the make targets and runs that cover each row; runs 17 to 21 are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ above. The last column names the make targets and runs that cover each row; runs
      - risk
      - The release 1.3 design description (``designs/fde-125.json``) states 8.00 ns, at which the sign-off bench
        runs; the run record shows the bench's clock line beside the power figure.
-     - ``power_mw`` goal of ``signoff/fde-125.toml``; run records 19 and 20
+     - ``power_mw`` goal of ``signoff/fde-125.toml``; run records 19 and 21
    * - S2
      - The expected slacks are release 1.2's placement less 0.70 ns.
      - Layouts of this block differed by 0.19 ns on one group, and grounded fill cost 0.171 ns; a layout that lands
@@ -286,7 +286,7 @@ above. The last column names the make targets and runs that cover each row; runs
      - Retiming only on lane arithmetic shown to limit, registers behind gates or with resets kept out;
        equivalence, scan and four-state on the retimed netlist. Release 1.3 needed no retiming, so its netlist
        is not retimed.
-     - equivalence (``make equiv``), own checks ``scan_shift``, ``four_state_netlist`` (runs 19 and 20)
+     - equivalence (``make equiv``), own checks ``scan_shift``, ``four_state_netlist`` (runs 20 and 21)
    * - S6
      - The worst path with fill was not named.
      - +0.881 ns in release 1.2 is neither a read nor a gate enable, and its group is unknown.
@@ -298,7 +298,7 @@ above. The last column names the make targets and runs that cover each row; runs
      - The SRAM input hold of 0.85 to 1.05 ns binds at the slow corner.
      - minor
      - Hold met at the slow and fast corners, as before.
-     - sign-off slack at both corners, own check ``slack_check`` with fill (runs 19 and 20)
+     - sign-off slack at both corners, own check ``slack_check`` with fill (runs 20 and 21)
    * - S8
      - The arbiter's address path had no figure.
      - Only the arbiter into gate enables (+1.4 ns) was given; the address path carries about 0.8 ns of hold
@@ -311,7 +311,7 @@ above. The last column names the make targets and runs that cover each row; runs
      - About 0.11% implied a release 1.2 figure that the plan did not give.
      - minor
      - 0.099% at 62.3 mW, at most about 0.112% at the bar.
-     - sign-off IR drop of release 1.3 (runs 19 and 20)
+     - sign-off IR drop of release 1.3 (runs 19 and 21)
    * - S10
      - The grade needs the chip at 125 MHz.
      - The absolute port budgets hold only if the scaler's link ends close at 8.00 ns too.

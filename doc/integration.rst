@@ -8,11 +8,19 @@ the up-link, the reset chain and the scan chains pass from copy to copy through 
 the chip must provide around the column. The pins and their timing are in the Alchiba-FDE interface document, and
 the floorplan and budgets in the Alchiba-FDE specification.
 
-Release 1.2 is the release to place. It is release 1.0 with clock gating, laid out again and filled, and nothing
-changes at its pins: the outline, the pins and their layers, the budgets, the power pins and the grid are those of
-releases 1.0 and 1.1, and so are the function and the cycle timing at every port. It draws 62.3 mW on the frame
-workload at the typical corner, against 78.4 mW for releases 1.0 and 1.1. Its clock insertion delay and mean arrival
-are lower (section Clock), so the chip's clock balance must take the figures of release 1.2.
+Two releases can be placed. Release 1.2 runs at 115 MHz (8.70 ns). It is release 1.0 with clock gating, laid out
+again and filled, and nothing changes at its pins: the outline, the pins and their layers, the budgets, the power
+pins and the grid are those of releases 1.0 and 1.1, and so are the function and the cycle timing at every port. It
+draws 62.3 mW on the frame workload at the typical corner, against 78.4 mW for releases 1.0 and 1.1.
+
+Release 1.3 is the 125 MHz grade (8.00 ns) of release 1.2: the same RTL, clock gates, outline, pins, macro places,
+power grid and cycle timing, laid out again at 8.00 ns in its own build and filled in the same way. It draws
+66.7 mW on the frame workload at the typical corner and at 125 MHz (run 21). Release 1.3 needs the whole chip
+around the column at 125 MHz: the scaler's down-link sender, the chip's up-link receiver, the reset and the test
+pins must close against the same port budgets, which are absolute times (section Port budgets), in a period
+0.70 ns shorter. A chip at 115 MHz places release 1.3 with the constraints at 8.70 ns that it hands off as well
+(section Hand-off views), or places release 1.2. The clock insertion delay and mean arrival differ from release to
+release (section Clock), so the chip's clock balance must take the figures of the release that it places.
 
 
 The column
@@ -125,7 +133,8 @@ Clock
 ``clk`` enters at the middle of the west edge of each copy. The insertion delay from that pin to the block's
 registers and SRAM clock pins is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns. The routed block
 has these figures, timed with the board's driving cell on ``clk``: release 1.0 with the sign-off run's extraction
-(runs 10, 11 and 13), releases 1.1 and 1.2 with our own extraction, in which the fill is grounded (runs 13 and 16):
+(runs 10, 11 and 13), releases 1.1, 1.2 and 1.3 with our own extraction, in which the fill is grounded (runs 13,
+16 and 21):
 
 ========= ======= ================= =========================== =====================
 Corner    Release Insertion delay   Mean arrival at registers   Skew over all sinks
@@ -139,12 +148,18 @@ fast      1.1     0.885 ns          0.707 ns                    0.189 ns
 slow      1.2     2.136 ns          1.905 ns                    0.299 ns
 typical   1.2     1.358 ns          1.188 ns                    0.217 ns
 fast      1.2     0.935 ns          0.784 ns                    0.186 ns
+slow      1.3     2.062 ns          1.849 ns                    0.272 ns
+typical   1.3     1.316 ns          1.159 ns                    0.187 ns
+fast      1.3     0.890 ns          0.771 ns                    0.142 ns
 ========= ======= ================= =========================== =====================
 
 The fill adds up to 129 ps to the insertion delay. Grounded fill bounds it from above, so the chip should budget
 the figures of the filled release that it places. In release 1.2 three quarters of the registers sit behind clock
 gates, whose branches the tree balances against the free-running ones. Its port registers lie within 96 ps of the
-mean arrival at the slow corner, 64 ps at the typical and 77 ps at the fast corner (run 16).
+mean arrival at the slow corner, 64 ps at the typical and 77 ps at the fast corner (run 16). In release 1.3 the
+tree's own structure brings them within 80 ps at the slow corner, 71 ps at the typical and 62 ps at the fast one
+(run 21; run 18 tells how): delay stages on the early leaves of the link registers, and the one late register, a
+scan chain's head behind a clock gate, on a twin gate.
 
 The chip must match its clock arrival at the scaler's link registers and at the chip's up-link receiver to the
 mean arrival, because the port budgets count from it (next section). The three copies have the same layout, so
@@ -163,6 +178,12 @@ buffer's input and the short net to it. The hand-off constraints (below) state t
 timing. In the ``func`` mode the chip must hold ``scan_en`` at 0 by case analysis, because the Liberty models keep
 the scan arcs.
 
+The budgets are the same absolute times in both speed grades: 3.5 ns of external delay for the down-link, reset,
+tie and test pins, 3.1 ns for the up-link, and the same minimums. At 8.00 ns they leave the chip's side of each
+link 0.70 ns less than at 8.70 ns, so release 1.3 is only placed where the scaler's link ends and the chip's
+up-link receiver close at 125 MHz with these budgets (Alchiba-FDE specification, section Release 1.3: 125 MHz speed
+grade).
+
 Power
 -----
 
@@ -180,7 +201,8 @@ macros, and the chip has 1% from its supply to the feed points. With the assumed
 release 1.0 (run 11) measured a static drop of 0.152% on VDD and 0.110% on VSS at 78.4 mW on the frame workload at
 the typical corner. The sign-off run of release 1.1 gives the same figures, because its extraction leaves the fill
 out. Release 1.2 draws 62.3 mW on the same workload and corner (run 16), and its static drop is
-0.099% on VDD and 0.056% on VSS. The fill adds at most 11.8% to the wire capacitance, so it adds at most 2.4 mW of switching power and raises
+0.099% on VDD and 0.056% on VSS. Release 1.3 draws 66.7 mW at 125 MHz (run 21), and its static drop is 0.116% on
+VDD and 0.046% on VSS. The fill adds at most 11.8% to the wire capacitance, so it adds at most 2.4 mW of switching power and raises
 the drop by at most 3% of itself (run 12). A chip grid with fewer crossings than assumed needs a new IR run of the
 block with the chip's own feed points.
 
@@ -208,8 +230,8 @@ TopMetal2        chip only, and the only layer the chip may use over the block
 Metal fill and density
 ----------------------
 
-Releases 1.1 and 1.2 carry their own fill, so the chip places the block as a hard macro and fills only around it.
-The fill was added to the routed layouts of releases 1.0 and 1.2 by the same ECO (``eco/fill.mk``), which changes
+Releases 1.1, 1.2 and 1.3 carry their own fill, so the chip places the block as a hard macro and fills only around
+it. The fill was added to the routed layouts of releases 1.0, 1.2 and 1.3 by the same ECO (``eco/fill.mk``), which changes
 nothing else. It
 covers the whole die but the notch:
 
@@ -228,22 +250,22 @@ TopMetal2        none                                                         --
 Each edge distance is at least the kit's spacing from that layer's fill to any shape on the layer, so the fill is
 legal against whatever an abutted copy or the chip draws at the edge. The seam check (``make seam_drc``) runs the
 kit's deck on the seam of two filled copies. The kit's density deck gives these figures, for release 1.0 (run 11)
-over the bounding box and for releases 1.1 and 1.2 (runs 13 and 16) over the placement boundary that their GDS
-carries, which leaves out the notch:
+over the bounding box and for releases 1.1, 1.2 and 1.3 (runs 13, 16 and 21) over the placement boundary that
+their GDS carries, which leaves out the notch:
 
-================ ========== ========== ========== ======================
-Layer            1.0        1.1        1.2        Kit rule
-================ ========== ========== ========== ======================
-Activ            31.3%      35.4%      35.3%      35% to 55%
-GatPoly          21.8%      23.0%      23.2%      at least 15%
-Metal1           26.4%      46.4%      46.7%      35% to 60%
-Metal2           16.6%      38.0%      38.7%      35% to 60%
-Metal3           19.8%      40.2%      40.3%      35% to 60%
-Metal4           21.4%      42.4%      42.5%      35% to 60%
-Metal5           10.4%      45.5%      45.2%      35% to 60%
-TopMetal1        9.0%       34.2%      34.2%      25% to 70%
-TopMetal2        0.0%       0.0%       0.0%       25% to 70%
-================ ========== ========== ========== ======================
+================ ========== ========== ========== ========== ======================
+Layer            1.0        1.1        1.2        1.3        Kit rule
+================ ========== ========== ========== ========== ======================
+Activ            31.3%      35.4%      35.3%      35.3%      35% to 55%
+GatPoly          21.8%      23.0%      23.2%      23.3%      at least 15%
+Metal1           26.4%      46.4%      46.7%      46.7%      35% to 60%
+Metal2           16.6%      38.0%      38.7%      38.8%      35% to 60%
+Metal3           19.8%      40.2%      40.3%      40.9%      35% to 60%
+Metal4           21.4%      42.4%      42.5%      42.6%      35% to 60%
+Metal5           10.4%      45.5%      45.2%      45.6%      35% to 60%
+TopMetal1        9.0%       34.2%      34.2%      34.2%      25% to 70%
+TopMetal2        0.0%       0.0%       0.0%       0.0%       25% to 70%
+================ ========== ========== ========== ========== ======================
 
 The 800 um windows of the kit's local rules are met too. TopMetal2 is the
 chip's: its fill and straps over the block must bring it to the kit's 25%. Across the seam between two copies
@@ -257,8 +279,10 @@ and ``signoff/fde.toml`` still signs it off.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 1.2 from its filled layout and our own extraction of it into
-``build/fde-lowpower/handoff``. ``make handoff_1.1`` builds those of release 1.1 in the same way into
+``make handoff`` builds the views of release 1.3 from its filled layout and our own extraction of it into
+``build/fde-125/handoff``, with the functional constraints of both periods: ``fde_func.sdc`` at 8.00 ns and
+``fde_func_115.sdc`` at 8.70 ns, the same budgets in both. ``make handoff_1.2`` builds the views of release 1.2 in
+the same way into ``build/fde-lowpower/handoff``, with its constraints at 8.70 ns. ``make handoff_1.1`` builds those of release 1.1 in the same way into
 ``build/fde/handoff``, and ``make handoff_1.0`` those of release 1.0 from its final layout and the sign-off run's
 extraction. The sign-off command's extraction leaves metal fill out (runs 12 and 15), so the parasitics of the
 filled releases come from our own extraction, which takes every fill shape as part of the ground net. Grounded fill couples more
@@ -277,9 +301,10 @@ fde_fast.lib       clock-to-output of every pin of the routed block
 fde.v              the netlist for timing and simulation, without the cells that have no signal pin
                    (the fill cells)
 fde_physical.v     every cell, fill cells included, for LVS
-fde_slow.spef, ... the extraction at each corner, with the fill in releases 1.1 and 1.2
-fde_func.sdc,      the block's constraints for each mode, as the chip needs them to time the block flat
-fde_shift.sdc
+fde_slow.spef, ... the extraction at each corner, with the fill in releases 1.1, 1.2 and 1.3
+fde_func.sdc,      the block's constraints for each mode, as the chip needs them to time the block flat;
+fde_shift.sdc      in release 1.3 ``fde_func.sdc`` is at 8.00 ns
+fde_func_115.sdc   release 1.3 only: its functional constraints at 8.70 ns, for a chip at 115 MHz
 MANIFEST           the release, the hashes of the DEF, the GDS and every view, the fill by layer, the
                    extraction and the clock figures above
 ================== ===================================================================================
@@ -289,23 +314,29 @@ corner, and the abstract to the GDS. The abutment run (``make abutment``) times 
 joined north to south with no added logic, both modes, at the slow and fast corners, each copy with the hand-off's
 parasitics. Results:
 
-========================================== ==================== ==================== ====================
-Check                                      Release 1.0 (run 11) Release 1.1 (run 13) Release 1.2 (run 16)
-========================================== ==================== ==================== ====================
-Liberty models against the block           within 5.3 ps        within 5.3 ps        within 32 ps
-Abstract against the GDS                   outline, 238 pins    outline, 238 pins    outline, 238 pins
-                                           and layers agree     and layers agree     and layers agree
-Two copies, setup across the seam          +4.98 ns (func,      +4.88 ns (func,      +5.21 ns (func,
-                                           slow)                slow)                slow)
-Two copies, hold across the seam           +0.448 ns (fast)     +0.444 ns (fast)     +0.429 ns (fast)
-Two copies, worst inside a copy            setup +0.815 ns,     setup +0.588 ns,     setup +0.881 ns,
-                                           hold +0.082 ns       hold +0.091 ns       hold +0.084 ns
-                                           (fast)               (fast)               (fast)
-========================================== ==================== ==================== ====================
+========================================== ==================== ==================== ==================== ====================
+Check                                      Release 1.0 (run 11) Release 1.1 (run 13) Release 1.2 (run 16) Release 1.3 (run 21)
+========================================== ==================== ==================== ==================== ====================
+Liberty models against the block           within 5.3 ps        within 5.3 ps        within 32 ps         within 7 ps
+Abstract against the GDS                   outline, 238 pins    outline, 238 pins    outline, 238 pins    outline, 238 pins
+                                           and layers agree     and layers agree     and layers agree     and layers agree
+Two copies, setup across the seam          +4.98 ns (func,      +4.88 ns (func,      +5.21 ns (func,      +4.59 ns (func,
+                                           slow)                slow)                slow)                slow, 8.00 ns)
+Two copies, hold across the seam           +0.448 ns (fast)     +0.444 ns (fast)     +0.429 ns (fast)     +0.417 ns (fast)
+Two copies, worst inside a copy            setup +0.815 ns,     setup +0.588 ns,     setup +0.881 ns,     setup +0.249 ns,
+                                           hold +0.082 ns       hold +0.091 ns       hold +0.084 ns       hold +0.095 ns
+                                           (fast)               (fast)               (fast)               (fast)
+========================================== ==================== ==================== ==================== ====================
 
 In release 1.2 the largest difference between a model and the block is the clock-to-output of ``scan_out[6]``
 with the board's driving cell on ``clk``: 3.582 ns in the model against 3.550 ns in the block at the slow corner,
-within the 50 ps of the specification. Without the driving cell the two agree within 6 ps.
+within the 50 ps of the specification. Without the driving cell the two agree within 6 ps. It is the block that
+moved, not the model's method: in release 1.2 the root buffer of the clock tree (``clkbuf_0_clk``) was placed at
+x = 787 um, so about 785 um of Metal5 wire, with an antenna diode, lies between the ``clk`` pin and the first
+cell. With the board's driving cell on ``clk``, that wire adds 0.231 ns to the arc inside the block, and the model,
+which carries the wire only as the clock pin's capacitance, adds 0.257 ns. In releases 1.0 and 1.1 the driving
+cell added 0.060 ns in both. In release 1.3 the tree's root cell sits 2.9 um from the pin, and the largest
+difference is 7 ps (``dl_out_data[24]`` clock-to-output with the driving cell, slow corner).
 
 The abutment run joins each seam net's two halves with no chip wire between them and drives both copies' ``clk``,
 ``scan_en`` and ``bist_en`` from one point with no skew.

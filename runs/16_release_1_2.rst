@@ -172,7 +172,7 @@ the GDS afresh and was not affected. After that commit and a shorter heading of 
 final``, ``make filled`` and ``make lowpower`` in the working tree gave the same DEF and GDS bytes as this run for
 all three releases.
 
-The layout picture of release 1.2 is ``runs/layout.png`` (Metal2, its fill and the TopMetal1 straps over the whole
+The layout picture of release 1.2 is ``runs/16_layout.png`` (Metal2, its fill and the TopMetal1 straps over the whole
 die), drawn by ``make build/fde-lowpower/filled/fill.png FDE_BUILD=build/fde-lowpower``.
 
 Not run

@@ -1,5 +1,5 @@
 17: release 1.2's paths at 8.00 ns
-=================================
+==================================
 
 Run 17 times the routed release 1.2 layout of run 16 (final DEF 7773beeb..., filled DEF e4f37f02...) with the
 functional constraints at 8.00 ns (``constraints/fde_func_125.sdc``), before any layout work on release 1.3. It is

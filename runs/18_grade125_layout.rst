@@ -1,5 +1,5 @@
 18: the layout of release 1.3 at 8.00 ns
-=======================================
+========================================
 
 Run 18 lays out release 1.3 in its own build folder (``build/fde-125``, settings ``flow/grade125.mk`` and
 ``flow/grade125.tcl`` over those of release 1.2) and decides how its port registers are brought to the mean clock
@@ -21,22 +21,24 @@ plan, so no placement change, no useful skew on the SRAM clocks and no retiming 
 groups of the final layout (the one below, whose tree differs only in the port leaves):
 
 ======================== =================== ================== ================================ ==================
-Group, setup, func, slow Plan at 8.00 ns     Own, no fill       With fill (grounded)             Sign-off (run 19)
+Group, setup, func, slow Plan at 8.00 ns     Own, no fill       With fill (grounded)             Sign-off (run 21)
 ======================== =================== ================== ================================ ==================
-SRAM reads               about +0.31         +0.507             +0.486                           see run 19
-Pick logic (lane_pick)   about +0.18         +0.725             +0.301                           see run 19
-Inside a lane (lane)     --                  +0.741             +0.249                           see run 19
-Gate enables             about +0.28         +0.853             +0.373                           see run 19
-Other logic              --                  +1.126             +0.343                           see run 19
-Arbiter into addresses   not given           +2.2 or more       +1.8 or more (slow); hold +0.3   see run 19
-Link hops (link)         --                  +2.050             +1.536                           see run 19
+SRAM reads               about +0.31         +0.507             +0.486                           +0.466
+Pick logic (lane_pick)   about +0.18         +0.725             +0.301                           +0.566
+Inside a lane (lane)     --                  +0.741             +0.249                           +0.545
+Gate enables             about +0.28         +0.853             +0.373                           +0.674
+Other logic              --                  +1.126             +0.343                           +0.633
+Arbiter into addresses   not given           +2.2 or more       +1.8 or more (slow); hold +0.3   +2.17 or more
+Link hops (link)         --                  +2.050             +1.536                           +1.821
 ======================== =================== ================== ================================ ==================
 
 (``make path_groups`` on ``build/fde-125/final`` and on ``build/fde-125/filled``.) The grounded fill costs the paths
 inside a lane 0.49 ns here, more than the 0.21 ns it cost the pick logic of release 1.2: on the worst of them
 (``gen_lane[0]`` entry 1 ``ay[0]`` into ``advance_memory_node[2]``) the fill slows the data by 0.47 ns and the launch
 clock, which passes a gate, by 0.33 ns, against 0.30 ns on the capture clock. With fill every group keeps at least
-+0.249 ns.
++0.249 ns. The sign-off extraction (last column, from the sign-off run of run 21 and ``make path_groups`` with
+``CHECK_PARASITICS=signoff``) reads the lane paths 0.20 ns slower than the layout's own extraction without fill, so
+against it the grounded fill costs them 0.30 ns.
 
 Port registers: five ways to the mean
 -------------------------------------
@@ -93,7 +95,7 @@ moved, on the layout of ``make grade125``:
 - no gate's clock was raised: on the one late gate it tried, the higher net's slower edge made the gate later.
 
 The trim then moved one pin and removed the leaf that this emptied. Judged by the step, the port registers lie at
--26 to +55 ps. By the own clock tree check (run 19 repeats it), the worst port register is +79.5 ps at slow,
+-26 to +55 ps. By the own clock tree check (run 21 repeats it), the worst port register is +79.5 ps at slow,
 +71 ps at typical and +62 ps at fast with the fill grounded, and 45 / 33 / 27 ps without fill: 20.5 ps of margin
 to the 100 ps rule at the slow corner with fill, and at least 29 ps at the others. The next worst at slow with fill
 is +48 ps (``u_dl_link.dl_out_data[25]``).

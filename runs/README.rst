@@ -31,6 +31,11 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 14   `14_power_1_0`_         frozen RTL, 47,977 cells   power    --       --       --       --     --    --
 15   `15_gating`_            gated RTL, 42,148 cells    fill     +1.052   0.000    +0.053   0      1     2,057,926 (55%)
 16   `16_release_1_2`_       gated RTL, 42,148 cells    fill     +1.052   0.000    +0.053   0      1     2,057,945 (55%)
+17   `17_paths_8ns`_         gated RTL, 42,148 cells    timing   +0.342   0.000    +0.053   --     --    2,057,945 (55%)
+18   `18_grade125_layout`_   gated RTL, 42,203 cells    fill     +0.507   0.000    +0.106   0      --    2,052,420 (55%)
+19   `19_first_signoff`_     gated RTL, 42,203 cells    fill     --       --       --       --     --    2,052,420 (55%)
+20   `20_three_lanes`_       gated RTL, 42,203 cells    fill     +0.466   0.000    +0.043   0      1     2,052,420 (55%)
+21   `21_release_1_3`_       gated RTL, 42,203 cells    fill     +0.466   0.000    +0.043   0      1     2,052,420 (55%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -42,6 +47,13 @@ minimum, which is left to the chip. Run 14 reads the power of release 1.0 and la
 release 1.2, the RTL with its two patches and inferred clock gates ("gated RTL"). Their WNS and hold are the
 sign-off run's, without fill: run 15 that of the first whole sign-off of attempt C, before the last port clock step,
 and run 16 that of the release run. The one DRC marker is again the TopMetal2 density minimum.
+
+Runs 17 to 21 belong to release 1.3, the 125 MHz grade (8.00 ns); from run 17 on the WNS column is at 8.00 ns.
+Run 17 lays nothing out: it times the routed layout of run 16 at 8.00 ns, and its WNS and hold are on run 16's
+sign-off extraction. Run 18 is the layout of release 1.3; its WNS and hold are on the layout's own extraction
+without fill, since its sign-off came later. Run 19, the first sign-off of release 1.3, was cut off with the
+machine and its figures were lost but for power and drop. Runs 20 and 21 are release runs of all four releases
+(run 20 failed on memory); their WNS and hold are the sign-off run's of release 1.3, without fill.
 
 .. _01_standin: 01_standin.rst
 .. _02_plan: 02_plan.rst
@@ -59,6 +71,11 @@ and run 16 that of the release run. The one DRC marker is again the TopMetal2 de
 .. _14_power_1_0: 14_power_1_0.rst
 .. _15_gating: 15_gating.rst
 .. _16_release_1_2: 16_release_1_2.rst
+.. _17_paths_8ns: 17_paths_8ns.rst
+.. _18_grade125_layout: 18_grade125_layout.rst
+.. _19_first_signoff: 19_first_signoff.rst
+.. _20_three_lanes: 20_three_lanes.rst
+.. _21_release_1_3: 21_release_1_3.rst
 
 Floorplan
 ---------

@@ -13,6 +13,20 @@ fde,setup_slack_ns,0.817753
 fde,synth_cells,47977
 fde,timed_endpoints,46276
 fde,wire_length_um,4.62332e+06
+fde-125,bench_cycles,151657
+fde-125,bench_evals_per_lane_cycle,0.6246
+fde-125,cell_area_um2,951214
+fde-125,core_area_um2,3.71184e+06
+fde-125,die_area_um2,3.73374e+06
+fde-125,excepted_endpoints,0
+fde-125,exceptions,1
+fde-125,hold_slack_ns,0.043143
+fde-125,period_ns,8
+fde-125,power_mw,66.7247
+fde-125,setup_slack_ns,0.466296
+fde-125,synth_cells,42203
+fde-125,timed_endpoints,48467
+fde-125,wire_length_um,4.39458e+06
 fde-filled,bench_cycles,151657
 fde-filled,bench_evals_per_lane_cycle,0.6246
 fde-filled,cell_area_um2,990280
