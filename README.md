@@ -38,7 +38,8 @@ OPEN until the chip's TopMetal2 covers the block. Releases 1.2 (commit 176478a, 
 run 13) and 1.0 (commit 95706ff, runs 10 and 11) stay buildable from this checkout and give their DEF and GDS bytes
 as before: `make final`, `make filled` and `make lowpower`, signed off by `signoff/fde.toml`,
 `signoff/fde-filled.toml` and `signoff/fde-lowpower.toml`. Later commits add documents and run records, the
-`make release_table` target and a row label of its script, and the text of a pending row; none is an input of a
+`make release_table` target and a row label of its script, and the reason text of the fill extraction row in
+`signoff/pending` (its key is unchanged); none is an input of a
 layout or a sign-off check.
 
 The sign-off command's extraction leaves fill out (runs 12 and 15), so the filled releases are also timed by our own
