@@ -3,8 +3,8 @@
 # which is rewritten only when a sum differs.
 
 # Each release is laid out in a build folder of its own, and the folder selects its settings. build/fde is
-# release 1.0 (and 1.1, its fill ECO), build/fde-lowpower release 1.2, build/fde-125 release 1.3, and folders
-# named after them hold their trials.
+# release 1.0 (and 1.1, its fill ECO), build/fde-lowpower release 1.2, build/fde-125 release 1.3, build/fde-spare
+# release 1.4 and build/fde-metal-eco release 1.4.1, and folders named after them hold their trials.
 FDE_BUILD ?= build/fde
 FDE_RTL ?= $(sort $(wildcard rtl/*.sv))
 FDE_DESIGN := designs/fde.json
@@ -19,6 +19,19 @@ endif
 ifneq ($(filter build/fde-125%,$(FDE_BUILD)),)
 include flow/lowpower.mk
 include flow/grade125.mk
+endif
+ifneq ($(filter build/fde-spare%,$(FDE_BUILD)),)
+include flow/lowpower.mk
+include flow/grade125.mk
+include flow/spare.mk
+endif
+# Release 1.4.1 is a metal-only ECO on the routed database of release 1.4, so its final database comes from
+# eco/metal_eco/metal_eco.mk in place of the stages below.
+ifneq ($(filter build/fde-metal-eco%,$(FDE_BUILD)),)
+include flow/lowpower.mk
+include flow/grade125.mk
+include flow/spare.mk
+include eco/metal_eco/metal_eco.mk
 endif
 
 include tools/tools.mk
@@ -145,11 +158,13 @@ $(FDE_BUILD)/eco.odb: $(FDE_BUILD)/eco.sum
 	$(call stage,eco,$(FDE_ECO_STEPS),$(FDE_BUILD)/routed.odb,$(FDE_FUNC_SDC),routed_timing)
 
 # fill and the hand-off views
+ifeq ($(FDE_ECO_BASE),)
 $(FDE_BUILD)/final.sum: $(FDE_BUILD)/eco.odb FORCE
 	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/final.tcl flow/final_views.tcl flow/timing_reports.tcl)
 
 $(FDE_BUILD)/final.odb: $(FDE_BUILD)/final.sum
 	$(call stage,final,final,$(FDE_BUILD)/eco.odb,$(FDE_FUNC_SDC),final_views)
+endif
 
 $(FDE_FINAL)/fde.def $(FDE_FINAL)/fde.v: $(FDE_BUILD)/final.odb
 

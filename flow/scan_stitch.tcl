@@ -2,6 +2,8 @@
 set flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
+    # spare flops stay out of the chains
+    if {[string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     lappend flops [list $x $y $inst]
 }
@@ -19,6 +21,12 @@ proc net_of {iterm block} {
     return $net
 }
 
+# With scan_ungated_ends set, each chain starts and ends on a register that no gate clocks.
+set clock_net [[$block findBTerm clk] getNet]
+proc gated {inst} {
+    expr {[info exists ::scan_ungated_ends] && [[$inst findITerm CLK] getNet] ne $::clock_net}
+}
+
 # Each chain ends on a register that the RTL resets, the nearest free one to its scan_out pin, so that
 # scan_out is known once reset has run. SRAM capture registers and node file words hold no reset.
 set ends {}
@@ -28,7 +36,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach flop $flops {
         lassign $flop x y inst
         set name [$inst getName]
-        if {$inst in $ends} continue
+        if {$inst in $ends || [gated $inst]} continue
         if {![llength [lmap pattern $scan_end_registers { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
         set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
         if {$best eq "" || $distance < [lindex $best 0]} {
@@ -60,6 +68,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set order [lsort -integer -index 1 $order]
     set order [lsort -integer -index 0 $order]
+    if {[info exists scan_ungated_ends]} {
+        set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+        set head ""
+        foreach entry $order {
+            set inst [lindex $entry 2]
+            if {[gated $inst]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$head eq "" || $distance < [lindex $head 0]} {
+                set head [list $distance $entry]
+            }
+        }
+        if {$head eq ""} {
+            error "scan: no ungated register to start chain $chain"
+        }
+        set at [lsearch -exact $order [lindex $head 1]]
+        set order [linsert [lreplace $order $at $at] 0 [lindex $head 1]]
+    }
     lappend order [list end 0 [lindex $ends $chain]]
 
     set port [$block findBTerm "scan_in\[$chain\]"]
