@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import os
 import re
 import sys
@@ -251,6 +252,13 @@ def judge(args):
                   f"{len(uncertain)} gates with an unknown enable after reset, at most {worst} cycles, "
                   f"at most {UNKNOWN_SHARE * counted:.0f} allowed")
 
+    # Gates whose enable must be known in every counted cycle
+    for pattern in args.known:
+        named = sorted(gate for gate in counts if fnmatch.fnmatchcase(gate, pattern))
+        unknown = sum(counts[gate][1] for gate in named)
+        result.expect(f"known {pattern}", named and not unknown,
+                      f"{len(named)} gates, enable unknown in {unknown} of {counted} cycles")
+
     # tables
     rows = []
     for gate, row in gates.items():
@@ -305,6 +313,8 @@ def main():
     parser.add_argument("--log")
     parser.add_argument("--out")
     parser.add_argument("--expect", help="misses that a bad input must give, and nothing else")
+    parser.add_argument("--known", action="append", default=[],
+                        help="gates, by pattern, whose enable must be known in every counted cycle")
     args = parser.parse_args()
     if not args.work:
         parser.error("both steps need --work")

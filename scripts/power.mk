@@ -2,6 +2,8 @@
 GATE_NETLIST ?= $(FDE_BUILD)/synth/fde.v
 GATE_WORK ?= build/gate_activity/$(notdir $(FDE_BUILD))
 GATE_CASE := tests/cases/gate_activity_bad
+# gates whose enable must be known in every counted cycle, by pattern
+GATE_KNOWN ?=
 
 .PHONY: gate_activity gate_activity_self_test
 
@@ -11,7 +13,8 @@ gate_activity:
 	@mkdir -p $(GATE_WORK)
 	python3 scripts/gate_activity.py prepare --netlist $(GATE_NETLIST) --work $(GATE_WORK)
 	$(call simulate,$(GATE_WORK)/files.f,fde_tb,+test=workload,$(GATE_WORK)/sim.log)
-	python3 scripts/gate_activity.py judge --work $(GATE_WORK) --log $(GATE_WORK)/sim.log --out $(GATE_WORK)
+	python3 scripts/gate_activity.py judge --work $(GATE_WORK) --log $(GATE_WORK)/sim.log --out $(GATE_WORK) \
+		$(GATE_KNOWN:%=--known %)
 
 OWN_SELF_TESTS += gate_activity_self_test
 
