@@ -10,11 +10,14 @@ include flow/flow.mk
 -include models/models.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/spare.mk
+include eco/metal_eco/bench.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/density.mk
 include scripts/seam.mk
 include eco/fill.mk
+include scripts/findings.mk
 include scripts/lowpower.mk
 
 SIGNOFF_CONFIG := signoff/fde.toml
@@ -67,7 +70,7 @@ signoff_1.0_1.1:
 
 .PHONY: help ci model_check cases_check function layout_ci equiv early signoff lowpower lowpower_function \
 	lowpower_signoff grade125 grade125_function grade125_signoff handoff handoff_1.2 handoff_1.1 signoff_1.0 \
-	signoff_1.0_1.1 signoff_1.2_1.3 signoff_builds
+	signoff_1.0_1.1 signoff_1.2_1.3 signoff_builds spare spare_signoff metal_eco_rtl
 
 help:
 	@echo "make ci            the project's test command (what CI runs)"
@@ -139,3 +142,17 @@ handoff_1.2:
 
 handoff_1.1:
 	$(MAKE) --no-print-directory FDE_BUILD=build/fde handoff_filled
+
+# release 1.4, the spare cells, from its own build folder
+SPARE_BUILD := build/fde-spare
+METAL_ECO_BUILD := build/fde-metal-eco
+
+spare:
+	$(MAKE) --no-print-directory FDE_BUILD=$(SPARE_BUILD) filled filled_extraction
+
+spare_signoff:
+	$(MAKE) --no-print-directory FDE_BUILD=$(SPARE_BUILD) filled_signoff
+
+# release 1.4.1, the metal-only ECO on the routed database of release 1.4
+metal_eco_rtl:
+	$(MAKE) --no-print-directory FDE_BUILD=$(METAL_ECO_BUILD) lowpower_rtl
