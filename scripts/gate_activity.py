@@ -12,7 +12,7 @@ import checks_common as common
 
 GATE_CELL = re.compile(r"^sg13g2_s?lgcp_\d+$")
 REGISTER_CELL = re.compile(r"^sg13g2_(sdf|df)")
-BUFFER_CELL = re.compile(r"^sg13g2_(clk)?buf_\d+$")
+BUFFER_CELL = re.compile(r"^sg13g2_(clk)?(buf|inv)_\d+$")
 DESIGN = "fde_tb.dut"
 LEAST_CYCLES = 100_000
 UNKNOWN_SHARE = 0.001
@@ -90,8 +90,10 @@ def gates_behind(cells):
     loads = {}
     buffer_outputs = {}
     for cell, name, pins in cells:
-        if BUFFER_CELL.match(cell):
-            buffer_outputs[name] = pins["X"]
+        # The clock tree of a routed netlist holds buffers and inverter pairs. A spare cell's output is open.
+        output = pins.get("X", pins.get("Y"))
+        if BUFFER_CELL.match(cell) and output is not None:
+            buffer_outputs[name] = output
         for pin, net in pins.items():
             loads.setdefault(net, []).append((cell, name, pin))
 
