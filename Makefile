@@ -23,12 +23,13 @@ include scripts/lowpower.mk
 SIGNOFF_CONFIG := signoff/fde.toml
 
 # make signoff builds and signs off every release, each with its own checks. It first builds the layouts one after
-# the other, each at the layout tool's pinned thread count (release 1.0 and its fill, release 1.2, release 1.3), then
-# signs them off in two lanes side by side, each on seven of the machine's fifteen cores: release 1.0 and then
-# release 1.1 (the two share build/fde and its hand-off folder), and release 1.2 and then release 1.3. One sign-off
-# run holds about 9 GB of its own besides its tools; three side by side ran out of the machine's 47 GB, two fit.
-# The memory in use is logged every 30 seconds into build/signoff_lanes/memory.log.
-SIGNOFF_LANES := signoff_1.0_1.1 signoff_1.2_1.3
+# the other, each at the layout tool's pinned thread count (release 1.0 and its fill, release 1.2, release 1.3,
+# release 1.4 and the ECO of release 1.4.1 on it), then signs them off in two lanes side by side, each on seven of
+# the machine's fifteen cores: releases 1.0, 1.1 and 1.2 (1.0 and 1.1 share build/fde and its hand-off folder), and
+# releases 1.3, 1.4 and 1.4.1. One sign-off run holds about 9 GB of its own besides its tools; three side by side
+# ran out of the machine's 47 GB, two fit. The memory in use is logged every 30 seconds into
+# build/signoff_lanes/memory.log.
+SIGNOFF_LANES := signoff_1.0_1.1_1.2 signoff_1.3_1.4_1.4.1
 SIGNOFF_LANE_THREADS := 7
 LANE_LOGS := build/signoff_lanes
 
@@ -36,6 +37,8 @@ signoff_builds:
 	$(MAKE) --no-print-directory final filled filled_extraction
 	$(MAKE) --no-print-directory lowpower
 	$(MAKE) --no-print-directory grade125
+	$(MAKE) --no-print-directory spare
+	$(MAKE) --no-print-directory metal_eco
 
 signoff:
 	@rm -rf $(LANE_LOGS) && mkdir -p $(LANE_LOGS)
@@ -58,19 +61,20 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every lane passed"
 
-# release 1.2, then release 1.3; the second runs even if the first fails
-signoff_1.2_1.3:
-	@status=0; $(MAKE) --no-print-directory lowpower_signoff || status=1; \
-	$(MAKE) --no-print-directory grade125_signoff || status=1; exit $$status
+# releases 1.0, 1.1 and 1.2 in turn, and releases 1.3, 1.4 and 1.4.1; each runs even if one before it fails
+signoff_1.0_1.1_1.2:
+	@status=0; $(MAKE) --no-print-directory signoff_final || status=1; \
+	$(MAKE) --no-print-directory filled_signoff || status=1; \
+	$(MAKE) --no-print-directory lowpower_signoff || status=1; exit $$status
 
-# release 1.0, then the filled block of release 1.1
-signoff_1.0_1.1:
-	$(MAKE) --no-print-directory signoff_final
-	$(MAKE) --no-print-directory filled_signoff
+signoff_1.3_1.4_1.4.1:
+	@status=0; $(MAKE) --no-print-directory grade125_signoff || status=1; \
+	$(MAKE) --no-print-directory spare_signoff || status=1; \
+	$(MAKE) --no-print-directory metal_eco_signoff || status=1; exit $$status
 
 .PHONY: help ci model_check cases_check function layout_ci equiv early signoff lowpower lowpower_function \
-	lowpower_signoff grade125 grade125_function grade125_signoff handoff handoff_1.2 handoff_1.1 signoff_1.0 \
-	signoff_1.0_1.1 signoff_1.2_1.3 signoff_builds spare spare_signoff metal_eco_rtl
+	lowpower_signoff grade125 grade125_function grade125_signoff handoff handoff_1.4 handoff_1.3 handoff_1.2 handoff_1.1 signoff_1.0 \
+	signoff_1.0_1.1_1.2 signoff_1.3_1.4_1.4.1 signoff_builds spare spare_signoff metal_eco_rtl metal_eco metal_eco_signoff
 
 help:
 	@echo "make ci            the project's test command (what CI runs)"
@@ -81,9 +85,14 @@ help:
 	@echo "make model         the protocol models (outside CI)"
 	@echo "make lowpower      release 1.2 with its fill, in $(LOWPOWER_BUILD)"
 	@echo "make grade125      release 1.3, the 125 MHz grade, with its fill, in $(GRADE125_BUILD)"
-	@echo "make handoff       the hand-off views of release 1.3 into $(GRADE125_BUILD)/handoff: the filled"
+	@echo "make spare         release 1.4, release 1.3 with spare cell islands, with its fill, in build/fde-spare"
+	@echo "make metal_eco     release 1.4.1, the metal-only ECO on the routed release 1.4, with its fill, in"
+	@echo "                   build/fde-metal-eco"
+	@echo "make handoff       the hand-off views of release 1.4.1 into build/fde-metal-eco/handoff: the filled"
 	@echo "                   layout and our own extraction of it, because the sign-off extraction leaves the fill out,"
 	@echo "                   with the constraints of both clock periods"
+	@echo "make handoff_1.4   the hand-off views of release 1.4 into build/fde-spare/handoff, in the same way"
+	@echo "make handoff_1.3   the hand-off views of release 1.3 into $(GRADE125_BUILD)/handoff, in the same way"
 	@echo "make handoff_1.2   the hand-off views of release 1.2 into $(LOWPOWER_BUILD)/handoff, in the same way"
 	@echo "make handoff_1.1   the hand-off views of release 1.1 into build/fde/handoff, in the same way"
 	@echo "make handoff_1.0   the hand-off views of release 1.0 into build/fde/handoff: the final layout and its"
@@ -135,6 +144,13 @@ grade125_signoff:
 	$(MAKE) --no-print-directory FDE_BUILD=$(GRADE125_BUILD) filled_signoff
 
 handoff:
+	$(MAKE) --no-print-directory FDE_BUILD=build/fde-metal-eco synth
+	$(MAKE) --no-print-directory FDE_BUILD=build/fde-metal-eco handoff_filled
+
+handoff_1.4:
+	$(MAKE) --no-print-directory FDE_BUILD=build/fde-spare handoff_filled
+
+handoff_1.3:
 	$(MAKE) --no-print-directory FDE_BUILD=$(GRADE125_BUILD) handoff_filled
 
 handoff_1.2:
@@ -156,3 +172,12 @@ spare_signoff:
 # release 1.4.1, the metal-only ECO on the routed database of release 1.4
 metal_eco_rtl:
 	$(MAKE) --no-print-directory FDE_BUILD=$(METAL_ECO_BUILD) lowpower_rtl
+
+# its fresh synthesis, the reference of the equivalence check, then the ECO and the fill
+metal_eco:
+	$(MAKE) --no-print-directory FDE_BUILD=$(METAL_ECO_BUILD) synth
+	$(MAKE) --no-print-directory FDE_BUILD=$(METAL_ECO_BUILD) filled filled_extraction
+
+metal_eco_signoff:
+	$(MAKE) --no-print-directory FDE_BUILD=$(METAL_ECO_BUILD) synth
+	$(MAKE) --no-print-directory FDE_BUILD=$(METAL_ECO_BUILD) filled_signoff

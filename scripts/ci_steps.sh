@@ -71,17 +71,23 @@ for check in "${checks[@]}"; do
     report "$check" "$status" "$seconds"
 done
 
-# The newest release, 1.3, in its own build folder: the layout to GDS, its equivalence with the patched RTL, its
-# early check at 8.00 ns, the gates' enables on the workload and the port registers against the mean clock arrival
-grade=build/fde-125
-step grade125_layout make --no-print-directory final FDE_BUILD=$grade
-step grade125_equivalence make --no-print-directory equiv FDE_BUILD=$grade EQUIV_NETLIST=$grade/final/fde.v
+# The newest layout, release 1.4, in its own build folder through global placement: its spare islands against
+# the floorplan, its equivalence with the patched RTL, its early check at 8.00 ns and the gates' enables on the
+# workload. Then the RTL of release 1.4.1: its synthesized netlist must hold the oldest-entry gate's enable known
+# in every workload cycle, and the bench runs on both RTLs.
+spare=build/fde-spare
+step spare_layout make --no-print-directory global_place FDE_BUILD=$spare
+step spare_islands make --no-print-directory spare_reach FDE_BUILD=$spare CHECK_DEF=$spare/global.def
+step spare_equivalence make --no-print-directory equiv FDE_BUILD=$spare
 started=$SECONDS
-signoff_verdict build/ci/grade125_early.log make --no-print-directory early FDE_BUILD=$grade \
-    SIGNOFF_CONFIG=signoff/fde-125.toml
-report grade125_early $? $((SECONDS - started))
-step grade125_gate_activity make --no-print-directory gate_activity FDE_BUILD=$grade
-step grade125_clock_tree make --no-print-directory clock_tree_check FDE_BUILD=$grade CHECK_BUILD=build/ci/grade125
+signoff_verdict build/ci/spare_early.log make --no-print-directory early FDE_BUILD=$spare \
+    SIGNOFF_CONFIG=signoff/fde-spare.toml
+report spare_early $? $((SECONDS - started))
+step spare_gate_activity make --no-print-directory gate_activity FDE_BUILD=$spare
+step metal_eco_synthesis make --no-print-directory synth FDE_BUILD=build/fde-metal-eco
+step metal_eco_gate_activity make --no-print-directory gate_activity FDE_BUILD=build/fde-metal-eco \
+    "GATE_KNOWN=u_track_table.u_oldest_gate*"
+step metal_eco_bench make --no-print-directory metal_eco_bench
 
 wait $function_job
 report function $? $((SECONDS - started_function))
