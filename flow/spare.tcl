@@ -35,7 +35,7 @@ set spare_high_pins {
 # within the pitch of a grid point along x plus y. An island may stand up to half the pitch from its grid point.
 # Where a row point is still further than the reach from every island, one more island goes to the nearest free
 # place. With a reach equal to the pitch, the narrow north, south and link channels took 24 such islands (67 in
-# all); 20 um more takes 17 (60 in all).
+# all); 220 um takes 19 (62 in all, run 23).
 set spare_pitch 200.0
 set spare_reach 220.0
 # islands keep this far from the core's edges and the notch, from the capture strips and from each other, in um
@@ -54,5 +54,5 @@ lappend scan_end_registers u_ul_link.credits_owed* u_ul_link.stored*
 # clock tree
 # With the spare flops among its sinks, the tree builder took a first estimate of the tree as deep and kept to
 # buffers of one family, with 1,772 leaves, 11 levels and 1.88 to 2.09 ns of latency, too little skew left for the
-# port tree step. Given the cells that its release 1.3 tree chose, it builds 8 levels and 1.42 to 1.64 ns.
+# port tree step. Given the cells that its release 1.3 tree chose, it builds 10 levels and 1.77 to 1.97 ns.
 set tree_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -58,6 +58,17 @@ ROWS = [
     ("Wire length (m)", "signoff", "wire_length_um", 1e-6, "{:.3f}"),
     ("Vias", "signoff", "vias", 1, "{:,.0f}"),
 ]
+# with --spare: the spare islands and the frozen check, which releases 1.4 and 1.4.1 have
+SPARE_ROWS = [
+    ("Spare islands", "own", "spare_reach:spare_islands", 1, "{:.0f}"),
+    ("Spare cell area (um2)", "own", "spare_reach:spare_area_um2", 1, "{:,.0f}"),
+    ("Spare reach, largest over the kinds (um)", "own", "spare_reach:spare_reach_max_um", 1, "{:.1f}"),
+    ("Frozen check: cells added", "signoff", "cells_added", 1, "{:.0f}"),
+    ("Frozen check: cells removed", "signoff", "cells_removed", 1, "{:.0f}"),
+    ("Frozen check: cells resized", "signoff", "cells_resized", 1, "{:.0f}"),
+    ("Frozen check: cells moved", "signoff", "cells_moved", 1, "{:.0f}"),
+    ("Frozen check: nets rerouted", "signoff", "nets_rerouted", 1, "{:,.0f}"),
+]
 KINDS = [("buffers", r"^sg13g2_buf_"), ("inverters", r"^sg13g2_inv_"), ("delay cells", r"^sg13g2_dlygate"),
          ("clock gates", r"^sg13g2_s?lgcp"), ("flip-flops", r"^sg13g2_s?df"), ("antenna diodes", r"^sg13g2_antenna")]
 
@@ -73,6 +84,9 @@ def own_figures(folder):
             match = re.match(r"^(?:[a-z_]+: )?FIGURE (\S+) (\S+)$", line.strip())
             if match:
                 figures[f"{check}:{match.group(1)}"] = float(match.group(2))
+        reach = [value for key, value in figures.items() if re.match(rf"{check}:spare_reach_\w+_um$", key)]
+        if reach:
+            figures[f"{check}:spare_reach_max_um"] = max(reach)
     return figures
 
 
@@ -94,6 +108,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", nargs=4, action="append", required=True,
                         metavar=("NAME", "REPORT", "CHECKS", "NETLIST"))
+    parser.add_argument("--spare", action="store_true", help="add the spare islands and the frozen check")
     parser.add_argument("--out")
     args = parser.parse_args()
     columns = []
@@ -101,7 +116,7 @@ def main():
         figures = json.load(open(report))["figures"]
         columns.append((name, figures, own_figures(checks), cell_kinds(netlist)))
     rows = []
-    for label, source, key, scale, form in ROWS:
+    for label, source, key, scale, form in ROWS + (SPARE_ROWS if args.spare else []):
         values = []
         for name, figures, own, _ in columns:
             table = figures if source == "signoff" else own

@@ -25,3 +25,17 @@ release_table:
 		--release "1.2" build/signoff/fde-lowpower/report.json build/checks_1.2 build/fde-lowpower/final/fde.v \
 		--release "1.3" build/signoff/fde-125/report.json build/checks_1.3 build/fde-125/final/fde.v \
 		--out build/release_table.rst
+
+# Release 1.3 against release 1.4, the cost of the spare cells, and release 1.4 against 1.4.1, the ECO
+.PHONY: release_table_1.4 release_table_1.4.1
+release_table_1.4:
+	python3 scripts/compare_releases.py \
+		--release "1.3" build/signoff/fde-125/report.json build/checks_1.3 build/fde-125/final/fde.v \
+		--release "1.4" build/signoff/fde-spare/report.json build/checks_1.4 build/fde-spare/final/fde.v \
+		--out build/release_table_1.4.rst
+
+release_table_1.4.1:
+	python3 scripts/compare_releases.py --spare \
+		--release "1.4" build/signoff/fde-spare/report.json build/checks_1.4 build/fde-spare/final/fde.v \
+		--release "1.4.1" build/signoff/fde-metal-eco/report.json build/checks_1.4.1 build/fde-metal-eco/final/fde.v \
+		--out build/release_table_1.4.1.rst
