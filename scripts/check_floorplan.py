@@ -308,8 +308,11 @@ def check(design, settings, floorplan, sizes, check_chains):
 
     # scan chains
     plain = [n for n, c in design["components"].items() if re.match(r"sg13g2_d(fr|lh|ll)", c[0])]
-    flops = {n for n, c in design["components"].items() if c[0].startswith("sg13g2_sdf")}
-    result.expect("scan flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops")
+    # Spare flops (release 1.4 on) stay out of the chains until an ECO takes them.
+    spares = {n for n, c in design["components"].items() if c[0].startswith("sg13g2_sdf") and n.startswith("spare_")}
+    flops = {n for n, c in design["components"].items() if c[0].startswith("sg13g2_sdf")} - spares
+    result.expect("scan flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops" +
+                  (f", {len(spares)} spare flops outside the chains" if spares else ""))
     if check_chains:
         chains = int(settings["scan_chains"])
         loads, drives = {}, {}

@@ -14,8 +14,10 @@ PERIOD_NS = 40.0
 SETTLED = 64
 
 
+# Spare flops (release 1.4 on) stay out of the chains until an ECO takes them.
 def scan_flops(netlist):
-    return len(re.findall(r"^\s*sg13g2_sdf\w+\s", open(netlist).read(), re.M))
+    names = re.findall(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)", open(netlist).read(), re.M)
+    return len([name for name in names if not name.startswith("spare_")])
 
 
 def harness(ports, cycles):
