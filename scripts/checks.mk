@@ -195,12 +195,15 @@ abutment_self_test:
 
 # Utilization over the notched core, by the floorplan check. That check counts every component as logic and
 # reads wiring points as pins, so it gets a copy of the layout without fill cells and wires.
+# the floorplan's figures, which release 1.4.1 takes from the release 1.4 floorplan that it keeps
+FLOORPLAN_REPORT ?= $(FDE_BUILD)/reports/floorplan/floorplan.txt
+
 utilization:
-	$(call need,$(CHECK_DEF) $(FDE_BUILD)/reports/floorplan/floorplan.txt)
+	$(call need,$(CHECK_DEF) $(FLOORPLAN_REPORT))
 	@mkdir -p $(CHECK_BUILD)/utilization
 	python3 scripts/strip_layout.py $(CHECK_DEF) $(CHECK_BUILD)/utilization/fde.def
 	python3 scripts/check_floorplan.py --def $(CHECK_BUILD)/utilization/fde.def --settings flow/settings.tcl \
-		--floorplan $(FDE_BUILD)/reports/floorplan/floorplan.txt
+		--floorplan $(FLOORPLAN_REPORT)
 
 # Setup and hold slack and the electrical limits in both modes at every corner: $(1) DEF, $(2) parasitics of a
 # corner by $(call ...,CORNER), $(3) modes, each with its constraints in $(4)_NAME, $(5) work folder, $(6) corners,

@@ -29,6 +29,7 @@ $(FDE_BUILD)/final.odb: $(FDE_BUILD)/final.sum
 # the ECO's own list.
 SPARE_START := $(FDE_ECO_BASE)/floorplan.def
 SPARE_FLOORPLAN := $(FDE_ECO_BASE)/reports/floorplan/floorplan.txt
+FLOORPLAN_REPORT := $(FDE_ECO_BASE)/reports/floorplan/floorplan.txt
 SPARE_USED := $(FDE_BUILD)/reports/final/spare_used.txt
 
 # The oldest-entry gate's enable, known in every cycle of the workload on the final netlist
