@@ -6,7 +6,7 @@ The plan of Alchiba-FDE was reviewed before any design work, against the Alchiba
 concrete cases through it. Only faults that could be shown with a failing case were kept. Rows R1 to R13 come from the
 review of the plan, and rows S1 to S5 from the review of the revised plan. Row D1 was found while the reset timing was
 derived for the interface document. Rows P1 to P6 come from the review of the release 1.2 plan (power recovery by
-clock gating), which showed no serious fault. The review of the release 1.3 plan has a section of its own at the end.
+clock gating), which showed no serious fault. The reviews of the release 1.3 and 1.4 plans have sections of their own at the end.
 Each fix is part of the Alchiba-FDE specification. A finding is serious when it
 gives wrong records, a hang or a missed target, and minor when it is wrong only in corner cases or states a figure too
 optimistically.
@@ -319,3 +319,75 @@ above. The last column names the make targets and runs that cover each row; runs
      - The integration notes state it; the constraints of both periods are handed off.
      - integration notes, section Release 1.3; ``make handoff`` writes ``fde_func.sdc`` (8.00 ns) and
        ``fde_func_115.sdc`` (8.70 ns)
+
+Review of the release 1.4 plan
+==============================
+
+Rows T1 to T6 come from the review of the release 1.4 plan (spare cells, and the metal-only ECO of release 1.4.1 on
+them), made in one pass against the requirements, the plan and the sign-off command's description of its checks.
+T1 was raised as serious. Its failing case needs a register with a reset value behind the gate, and the gate's two
+registers have none, so it is kept as a risk, and it still has a test. The other rows are risks and minor faults,
+and all of them are fixed in the plan. Runs 23 to 25 are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 28 7 24 19
+
+   * - Row
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The new enable holds the oldest-entry gate shut through a reset.
+     - The first edge of a reset clears the valid bits, so the new enable stays low for the rest of the reset. A
+       register behind the gate that needed a reset value would carry a stale value into the next search.
+     - risk (the gate's registers take no reset value)
+     - The plan states that the oldest entry and its age take no reset value. The valid bits change only at the
+       decision after a search, at reset and at the clear when BIST starts, and the last two make the condition
+       false.
+     - ``make metal_eco_bench``, run track_reset on the RTL of releases 1.4 and 1.4.1: a full table, a reset in
+       one search and a BIST request in another, an access in the first cycle after each, records bit-exact to
+       the model
+   * - T2
+     - One island covers the change only if the all-valid net exists.
+     - If synthesis folded the condition into the choice logic, an AND of 16 valid bits needs more gates than an
+       island holds, and a longer wire ends at a gate enable.
+     - risk
+     - The net is found in the routed 1.4 netlist and named by the ECO stage. Without it the change spans two
+       islands, and the enable's slack is read before the ECO is kept.
+     - run 25: ``u_track_table._0325_`` found by its truth table, one spare AND gate, enable slack 2.435 ns
+       (setup, slow) and 0.520 ns (hold, fast)
+   * - T3
+     - Equivalence has no entry for extra registers.
+     - The spare flops (about 50 in the plan) stand in the final netlist and not in the synthesized one, and an
+       unmatched register could fail the check.
+     - risk
+     - Settled on the first placed 1.4 netlist: the equivalence and RTL checks count the 8,614 registers of the
+       synthesized netlist and leave the spare flops out, because nothing reads them. No island is added to the
+       synthesized netlist.
+     - CI equivalence step and the sign-off logic group on release 1.4 (runs 23 and 24)
+   * - T4
+     - Two start databases were named for the ECO.
+     - One sentence put the change on the filled database, where the new wires would meet fill, and another on
+       the unfilled one.
+     - minor
+     - The ECO starts from the routed, unfilled 1.4 database. The filled 1.4 layout is only the start of the
+       frozen check.
+     - frozen check of the release 1.4.1 sign-off (run 25)
+   * - T5
+     - The island figures were wrong.
+     - The content is 14 cells and two ties. Sixty islands are 2.3% of the cells, and 50 islands add about 0.3
+       points of utilization over the notched core, not half a point.
+     - minor
+     - Figures corrected, and the layout's own figures measured.
+     - ``make spare_reach`` on the final and filled 1.4 DEFs (run 23): 62 islands, 1.88% of the cells, 0.361
+       points, 208.7 to 217.3 um of reach against 247.12 um
+   * - T6
+     - The name pattern gave two cells one name.
+     - The two NAND gates, NOR gates and inverters of an island each got the same name.
+     - minor
+     - ``spare_<island>_<kind>_<index>``
+     - the ECO stage finds its cell by name (``spare_9_and2_0``, run 25), and the spare reach check reads every
+       island by the pattern

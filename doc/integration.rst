@@ -8,10 +8,11 @@ the up-link, the reset chain and the scan chains pass from copy to copy through 
 the chip must provide around the column. The pins and their timing are in the Alchiba-FDE interface document, and
 the floorplan and budgets in the Alchiba-FDE specification.
 
-Two releases can be placed. Release 1.2 runs at 115 MHz (8.70 ns). It is release 1.0 with clock gating, laid out
-again and filled, and nothing changes at its pins: the outline, the pins and their layers, the budgets, the power
-pins and the grid are those of releases 1.0 and 1.1, and so are the function and the cycle timing at every port. It
-draws 62.3 mW on the frame workload at the typical corner, against 78.4 mW for releases 1.0 and 1.1.
+Several releases can be placed, and release 1.4.1 (below) is the one to integrate. Release 1.2 runs at 115 MHz
+(8.70 ns). It is release 1.0 with clock gating, laid out again and filled, and nothing changes at its pins: the
+outline, the pins and their layers, the budgets, the power pins and the grid are those of releases 1.0 and 1.1, and so
+are the function and the cycle timing at every port. It draws 62.3 mW on the frame workload at the typical corner,
+against 78.4 mW for releases 1.0 and 1.1.
 
 Release 1.3 is the 125 MHz grade (8.00 ns) of release 1.2: the same RTL, clock gates, outline, pins, macro places,
 power grid and cycle timing, laid out again at 8.00 ns in its own build and filled in the same way. It draws
@@ -21,6 +22,15 @@ pins must close against the same port budgets, which are absolute times (section
 0.70 ns shorter. A chip at 115 MHz places release 1.3 with the constraints at 8.70 ns that it hands off as well
 (section Hand-off views), or places release 1.2. The clock insertion delay and mean arrival differ from release to
 release (section Clock), so the chip's clock balance must take the figures of the release that it places.
+
+Release 1.4 is release 1.3 laid out again with islands of spare cells, and release 1.4.1 is release 1.4 with one logic
+fix made in the metal and via layers alone: the track table's search for its oldest entry now runs only when all 16
+entries are valid (Alchiba-FDE specification, sections Release 1.4: spare cells and Release 1.4.1: a metal-only ECO).
+Both keep release 1.3's clock of 8.00 ns, outline, pins, budgets, power grid and cycle timing, so what these notes say
+of release 1.3 holds for them too. Against release 1.4, release 1.4.1 changes no port, no pin and no arc of the timing
+models. The frozen check of its sign-off holds the ports, the pins, their order and the outline to the filled release
+1.4 layout, and the ECO changes only nets inside the block. Its base layers are those of release 1.4, so a chip that
+carries release 1.4 moves to release 1.4.1 with new metal and via masks alone.
 
 
 The column
@@ -109,9 +119,12 @@ column. The chip drives ``scan_in`` of the top copy and observes ``scan_out`` of
 ``clk`` and ``scan_en`` are on its west edge and must be driven for all three. The shift mode runs at 40 ns, and
 ``scan_en`` holds the internal reset inactive during shift.
 
-Every chain of a copy starts at its ``scan_in`` pin and ends on a register that the block resets (a down-link
-credit count next to the ``scan_out`` pins), so a copy's ``scan_out`` is 0 once reset has run and before any
-shift. In release 1.0 (runs 10 and 11) the chains hold 1,076 to 1,077 flops, so a chain of the column is 3,231 flops long at most.
+Every chain of a copy starts at its ``scan_in`` pin and ends on a register that the block resets (a credit count or
+buffer pointer of a link, next to the ``scan_out`` pins), so a copy's ``scan_out`` is known once reset has run and
+before any shift. It is 0 on most chains, but ``credits_owed`` resets to 8, so a chain that ends on its bit 3 reads 1.
+In release 1.0 (runs 10 and 11) the chains hold 1,076 to 1,077 flops, so a chain of the column is 3,231 flops long at
+most. In releases 1.4 and 1.4.1 every chain starts and ends on a register that no clock gate clocks. The spare flops
+stay outside the chains, which hold 1,076 or 1,077 flops as before.
 
 BIST
 ----
@@ -152,6 +165,11 @@ slow      1.3     2.062 ns          1.849 ns                    0.272 ns
 typical   1.3     1.316 ns          1.159 ns                    0.187 ns
 fast      1.3     0.890 ns          0.771 ns                    0.142 ns
 ========= ======= ================= =========================== =====================
+
+Release 1.4's tree also clocks the 62 spare flops, from ungated leaves. With the fill grounded its insertion delay is
+2.173 ns and its skew 0.260 ns at the slow corner, and its port registers lie within 57 ps of the mean arrival at
+the slow corner and within 44 ps at the typical and fast corners. Release 1.4.1 keeps release 1.4's clock tree,
+which its frozen check holds.
 
 The fill adds up to 129 ps to the insertion delay. Grounded fill bounds it from above, so the chip should budget
 the figures of the filled release that it places. In release 1.2 three quarters of the registers sit behind clock
@@ -230,10 +248,9 @@ TopMetal2        chip only, and the only layer the chip may use over the block
 Metal fill and density
 ----------------------
 
-Releases 1.1, 1.2 and 1.3 carry their own fill, so the chip places the block as a hard macro and fills only around
-it. The fill was added to the routed layouts of releases 1.0, 1.2 and 1.3 by the same ECO (``eco/fill.mk``), which changes
-nothing else. It
-covers the whole die but the notch:
+Releases 1.1 to 1.4.1 carry their own fill, so the chip places the block as a hard macro and fills only around it. The
+fill was added to the routed layouts of releases 1.0, 1.2, 1.3, 1.4 and 1.4.1 by the same ECO (``eco/fill.mk``), which
+changes nothing else. It covers the whole die but the notch:
 
 ================ ============================================================ ===============================
 Layer            Fill                                                         Distance kept from the die edge
@@ -279,10 +296,12 @@ and ``signoff/fde.toml`` still signs it off.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 1.3 from its filled layout and our own extraction of it into
-``build/fde-125/handoff``, with the functional constraints of both periods: ``fde_func.sdc`` at 8.00 ns and
-``fde_func_115.sdc`` at 8.70 ns, the same budgets in both. ``make handoff_1.2`` builds the views of release 1.2 in
-the same way into ``build/fde-lowpower/handoff``, with its constraints at 8.70 ns. ``make handoff_1.1`` builds those of release 1.1 in the same way into
+``make handoff`` builds the views of release 1.4.1 from its filled layout and our own extraction of it into
+``build/fde-metal-eco/handoff``, with the functional constraints of both periods: ``fde_func.sdc`` at 8.00 ns and
+``fde_func_115.sdc`` at 8.70 ns, the same budgets in both. ``make handoff_1.4`` and ``make handoff_1.3`` build the
+views of releases 1.4 and 1.3 in the same way into ``build/fde-spare/handoff`` and ``build/fde-125/handoff``.
+``make handoff_1.2`` builds the views of release 1.2 in the same way into ``build/fde-lowpower/handoff``, with its
+constraints at 8.70 ns. ``make handoff_1.1`` builds those of release 1.1 in the same way into
 ``build/fde/handoff``, and ``make handoff_1.0`` those of release 1.0 from its final layout and the sign-off run's
 extraction. The sign-off command's extraction leaves metal fill out (runs 12 and 15), so the parasitics of the
 filled releases come from our own extraction, which takes every fill shape as part of the ground net. Grounded fill couples more
@@ -301,10 +320,10 @@ fde_fast.lib       clock-to-output of every pin of the routed block
 fde.v              the netlist for timing and simulation, without the cells that have no signal pin
                    (the fill cells)
 fde_physical.v     every cell, fill cells included, for LVS
-fde_slow.spef, ... the extraction at each corner, with the fill in releases 1.1, 1.2 and 1.3
+fde_slow.spef, ... the extraction at each corner, with the fill in releases 1.1 and later
 fde_func.sdc,      the block's constraints for each mode, as the chip needs them to time the block flat;
-fde_shift.sdc      in release 1.3 ``fde_func.sdc`` is at 8.00 ns
-fde_func_115.sdc   release 1.3 only: its functional constraints at 8.70 ns, for a chip at 115 MHz
+fde_shift.sdc      from release 1.3 on ``fde_func.sdc`` is at 8.00 ns
+fde_func_115.sdc   releases 1.3 to 1.4.1 only: the functional constraints at 8.70 ns, for a chip at 115 MHz
 MANIFEST           the release, the hashes of the DEF, the GDS and every view, the fill by layer, the
                    extraction and the clock figures above
 ================== ===================================================================================

@@ -1025,6 +1025,206 @@ forecast. Run 17 reads release 1.2's routed layout at 8.00 ns and run 18 the fir
 them.
 
 
+Release 1.4: spare cells
+========================
+
+Release 1.4 is the release 1.3 block laid out again with islands of spare cells, so that a logic fix after
+tape-out can be made in metal alone. It keeps release 1.3's patched RTL, inferred clock gates, outline, pins,
+macro places, power grid, constraints at 8.00 ns and testbench, and it is filled by the fill ECO of release 1.1.
+It is built in ``build/fde-spare`` with its settings (``flow/spare.mk``, ``flow/spare.tcl``) over those of
+release 1.3, and signed off by ``signoff/fde-spare.toml`` against release 1.3's limits and goals (at most 70.5 mW,
+and the workload in exactly 151,657 cycles). Releases 1.0 to 1.3 are built as before.
+
+Islands
+-------
+
+Every island is one row of 16 cells, 54.24 um long and about 205 um2: 14 spare gates and a flop, and a low and a
+high tie cell that hold all of their inputs. The cells stand from west to east in the order tielo, nor2 0, or2,
+o21ai, xor2, nor2 1, inv 0, flop, inv 1, buf, nand2 0, and2, a21oi, mux2, nand2 1, tiehi. Each cell is named
+``spare_<island>_<kind>_<index>`` (for example ``spare_9_nand2_1``), and the tie nets ``spare_<island>_low`` and
+``spare_<island>_high``, so later steps and checks find them by pattern.
+
+========= ====================== ===== ================================ ================================
+Kind      Cell                   Cells Inputs on the high tie           Inputs on the low tie
+========= ====================== ===== ================================ ================================
+nand2     ``sg13g2_nand2_1``     2     A, B
+nor2      ``sg13g2_nor2_1``      2                                      A, B
+inv       ``sg13g2_inv_2``       2     A
+and2      ``sg13g2_and2_1``      1     A, B
+or2       ``sg13g2_or2_1``       1                                      A, B
+a21oi     ``sg13g2_a21oi_1``     1     A1, A2, B1
+o21ai     ``sg13g2_o21ai_1``     1                                      A1, A2, B1
+mux2      ``sg13g2_mux2_1``      1     A0, A1, S
+xor2      ``sg13g2_xor2_1``      1                                      A, B
+buf       ``sg13g2_buf_4``       1     A
+flop      ``sg13g2_sdfrbpq_1``   1     RESET_B                          D, SCD, SCE (CLK on ``clk``)
+tielo     ``sg13g2_tielo``       1                                      drives ``spare_<island>_low``
+tiehi     ``sg13g2_tiehi``       1     drives ``spare_<island>_high``
+========= ====================== ===== ================================ ================================
+
+The outputs are left open. The islands are placed by query of the rows, the capture strips and the notch at the
+floorplan stage, after the macros and before the pins, and they are fixed before global placement. Every spare cell
+but the flop is marked do-not-touch, and so are both tie nets, so repair, buffer removal, the port tree step and the
+fill neither move, resize nor remove them. The flop is left without that mark, because the tree builder stops on a
+fixed sink that it may not touch, but it is fixed in place like the others.
+
+Grid and reach
+--------------
+
+Islands stand on every other point of a square grid of 200 um pitch centred on the core. Every point of the core
+lies within one pitch of a point of such a checkerboard, measured along x plus y. Each island takes the free place
+on a row nearest to its grid point, at most half the pitch away, and keeps 10 um from the core edges and the notch,
+4 um from the capture strips and 20 um from other islands. Points with no free place within that distance (the
+macros and their halos) get no island. The floorplan step (``flow/spares.tcl``) then walks every other row in steps
+of 20 um, and while a row point lies more than 220 um from the middle of every island, it places one more island at
+the free place nearest to that point. A reach equal to the pitch added 24 islands (67 in all), most of them in the
+narrow north, south and link channels, so the reach is set at 220 um.
+
+A spare of one kind may sit anywhere along its island's row, so the spare reach check (``make spare_reach``)
+allows 220 + 54.24 / 2 = 247.12 um from a logic cell to the nearest spare of each kind. The check also holds every
+island to the floorplan: whole, every cell at its floorplan place and fixed, every input on its own island's tie
+and every spare flop clocked from ``clk`` through tree buffers and inverters alone. In the final and filled DEFs
+of run 23 all of these hold:
+
+=============================================== ================================================
+Figure (run 23)                                 Release 1.4
+=============================================== ================================================
+islands                                         62 (43 on the grid, 19 more for the reach)
+spare instances                                 992
+spare cell area                                 12,711.69 um2
+share of the final netlist's standard cells     1.88%
+share of its cell area                          1.31%
+utilization added over the notched core         0.361 points
+largest distance to the nearest spare of a kind 208.7 um (inv) to 217.3 um (and2, buf), at most
+                                                247.12 um
+=============================================== ================================================
+
+Spare flops
+-----------
+
+The spare flop's clock pin is on the net of the ``clk`` port from the floorplan on, so the tree builder takes it
+as a sink of an ungated leaf, and an ECO that uses the flop changes no clock net. Its reset is tied inactive and
+its data, scan data and scan enable are tied low. Spare flops are outside the scan chains. A flop that an ECO
+takes into use is therefore not scanned: its own faults and the logic whose value it captures are not covered by
+the scan test. Its reset also stays tied inactive unless the ECO connects ``RESET_B`` to a reset net as well.
+
+Scan chain ends
+---------------
+
+In release 1.3 one chain started on an SRAM capture register behind a small clock gate, and that register alone held
+the port registers' margin at the slow corner (section Clock tree of release 1.4 below). In release 1.4 every chain
+starts and ends on a register that no clock gate clocks. The head is the ungated register of the chain nearest to
+its ``scan_in`` pin, and the end is the ungated register with a reset nearest to its ``scan_out`` pin. The down-link
+has only seven ungated registers with a reset, so the up-link's ``credits_owed`` and ``stored`` registers join the
+candidates for the end. The chains hold 1,076 or 1,077 flops, as in release 1.3. ``scan_out`` is known once reset
+has run, but note that ``credits_owed`` resets to 8, so a chain that ends on its bit 3 reads 1.
+
+Clock tree of release 1.4
+-------------------------
+
+With the spare flops among its sinks, the tree builder first kept to buffers of one family and built 11 levels
+with 1.88 to 2.09 ns of latency, which left too little skew for the port tree step. Given the cells of release
+1.3's tree by name (``-buf_list``), it built 10 levels. The clock tree check on the filled layout, with the fill
+grounded, gives:
+
+========================================== ==================== ====================
+Figure (fill grounded)                     Release 1.3 (run 21) Release 1.4
+========================================== ==================== ====================
+insertion delay, slow corner               2.062 ns             2.173 ns
+skew over all sinks, slow corner           0.272 ns             0.260 ns
+port registers from the mean, slow         80 ps                57 ps
+port registers from the mean, typical      71 ps                44 ps
+port registers from the mean, fast         62 ps                44 ps
+========================================== ==================== ====================
+
+The worst port register at the slow corner is ``u_mbist.bist_fail[4]``.
+
+Checks of the spare cells
+-------------------------
+
+The equivalence check and the RTL check of the sign-off logic group, and the equivalence step of CI, pass on the
+placed release 1.4 netlist with the spare flops in it. Both count the 8,614 registers of the synthesized netlist
+and leave the spare flops out, because nothing reads them, so the islands are not added to the synthesized
+netlist. The sign-off structure check finds no constant output and no unread input among the spare cells. An
+``[[allow]]`` entry for them fails as matching nothing, so the configuration lists none (a trial recorded in run
+23). The 62 spare flops add clock pins that the power check counts against the same bar. Every other check and
+figure of release 1.3 applies to release 1.4 at 8.00 ns.
+
+
+Release 1.4.1: a metal-only ECO
+===============================
+
+Release 1.4.1 makes one logic change on the routed release 1.4 database with metal and via changes alone, from
+the spare cells, and is filled and signed off with the base layers held to the filled release 1.4 layout. It is
+built in ``build/fde-metal-eco`` (``eco/metal_eco/metal_eco.mk``) and signed off by ``signoff/fde-metal-eco.toml``
+with the limits and goals of release 1.4. Releases 1.0 to 1.4 are built as before.
+
+ECO procedure
+-------------
+
+A metal-only change is a stage on the routed, unfilled database of release 1.4. The filled 1.4 layout serves only
+as the start of the frozen check, because new wires on the filled layout would meet its fill. The RTL change is a
+patch in ``eco/``, with its reason at its head, which ``make`` applies to a copy of the RTL. A fresh synthesis of the
+patched RTL is the reference of the equivalence check, and the RTL check reads the patched RTL. The stage
+(``flow/metal_eco_nets.tcl``, ``flow/metal_eco.tcl``) works as follows:
+
+1. It finds the nets to change by query in the routed netlist: by the pins of the RTL's named instances, and where
+   synthesis gave a net no usable name, by the logic that the net computes.
+2. It takes the spare of the needed kind that lies nearest to every pin that the change joins (x plus y, summed),
+   among the spares whose inputs are still on their island's tie.
+3. It lifts the do-not-touch mark, moves the spare's inputs and output onto the nets, and sets the mark again.
+4. It destroys the wires of every net whose pins changed, the island's tie net included, routes them again by
+   incremental global routing and detailed routing, and checks antennas.
+5. It extracts the layout and times the changed paths at 8.00 ns before and after the change.
+
+The fill ECO of release 1.1 then runs on the result and redraws the metal fill around the new wires. The [frozen]
+table of the sign-off starts from the filled 1.4 layout and keeps the ports, placement, base layers, clock tree,
+pins, pin order and outline, with TopVia1, TopVia2 and TopMetal2 untouched. No cell is added, moved, resized or
+removed, so a timing fix inside the ECO can only put a spare buffer into the path. The spares that an ECO uses are
+listed in ``reports/final/spare_used.txt``, and the spare reach check leaves them out of its tie rule.
+
+The oldest-entry gate's enable
+------------------------------
+
+The hand-made gate ``u_track_table.u_oldest_gate`` clocks the oldest entry and its age while the track table
+reads the 16 entries for a face (section Tracks). ``make gate_activity`` has found its enable unknown in 83
+workload cycles on every netlist since release 1.0, because the search compares the age read from rows that were
+never written. The oldest entry is chosen only when all 16 entries are valid, so release 1.4.1 lets the search
+run only then: the enable gains the condition that every entry is valid (``eco/metal_eco/track_table.patch``).
+The choice, the records and the cycle timing stay as they were, and no port sees a change, so the locked
+testbench must pass unchanged with the workload in exactly 151,657 cycles. The gate activity bar that the change
+must meet is given in the Alchiba-FDE verification document, section Releases 1.4 and 1.4.1.
+
+The condition cannot change in the middle of a search. The valid bits change only at the decision that follows
+the search, at reset and at the clear when BIST starts. A reset stops the search and leaves the table empty. A
+BIST request takes effect only once the copy is idle (section BIST), so the clear never falls inside a search.
+A search therefore never starts with the table full and ends with it not full: it runs with the gate open from
+entry 0 to entry 15, or with the gate shut throughout. The oldest entry and its age take no reset value, and the
+gate needs no reset term, because a search of a full table always loads them at entry 0, and with a free entry
+the choice does not read them.
+
+In release 1.4's routed netlist the stage finds the enable as the net on the gate's ``GATE`` pin
+(``u_track_table.u_oldest_gate._24_``). For the condition it evaluates the truth table of all 2^16 values of the
+valid registers on every net whose logic holds only those registers (49 nets). ``u_track_table._0325_`` is high
+exactly when all 16 are valid, so one AND gate is enough. Had no such net been found, the stage would stop,
+because the change would then need the gates of two islands. The stage took ``spare_9_and2_0``, 535 um from the
+gate and both drivers (x plus y, summed). Its A input takes the old enable, B the condition, and X drives the
+gate's ``GATE`` pin through the new net ``u_track_table.oldest_enable_valid``.
+
+=========================================== ==================================================
+Result (run 25)                             Release 1.4.1
+=========================================== ==================================================
+nets routed again                           old enable 146.9 um, all valid 257.9 um, new net
+                                            144.0 um, ``spare_9_high`` 44.5 um
+routing and antenna violations              0 and 0
+enable setup slack, slow corner             2.894 ns before, 2.435 ns after
+enable hold slack, fast corner              0.407 ns before, 0.520 ns after
+=========================================== ==================================================
+
+The slacks are read with the layout's own extraction. The frozen check of the release 1.4.1 sign-off gives
+no cell added, moved, resized or removed against the filled release 1.4 layout, and five nets rerouted (run 25). Releases 1.4 and 1.4.1 each get the hand-off views, and ``make handoff`` builds those of release 1.4.1.
+
+
 Verification
 ============
 
@@ -1042,4 +1242,5 @@ core, pin sides and offsets, keep-outs, macro orientation, chains and routing la
 (insertion delay and skew over all sinks, port registers near the mean), the slack check (both modes at every
 corner, with the fill's extraction for release 1.1), the pass-through latency check, and for the filled block the
 density deck, the seam check (the kit's DRC deck across the seam of two copies) and the check that only fill was
-added.
+added. Releases 1.4 and 1.4.1 add the spare reach check, and release 1.4.1 the gate activity bar on its final
+netlist.

@@ -359,3 +359,67 @@ functional mode is timed, and one more: ``make sdc_grade`` holds ``constraints/f
 ``constraints/fde_func.sdc`` but for the clock period (bad input: a copy at 8.10 ns with another up-link budget).
 ``make path_groups`` lists setup and hold by path group for the run records (bad inputs: a list that stops and a
 list with a line that does not parse), and ``make sram_inputs`` reads every SRAM input at both corners.
+
+Releases 1.4 and 1.4.1
+----------------------
+
+Release 1.4 keeps release 1.3's patched RTL and testbench at 8.00 ns, and adds the spare cells in the layout alone.
+Release 1.4.1 adds one patch to that RTL (``eco/metal_eco/track_table.patch``), and its design description
+(``designs/fde-metal-eco.json``) runs the locked testbench on the patched copy unchanged. The goals of both
+sign-off configurations hold the workload to exactly 151,657 cycles.
+
+``make spare_reach`` (``scripts/spare_reach.py``) holds the spare cells of a DEF to the floorplan that placed them.
+It fails on an island that lacks a cell or has a wrong or extra one, a spare that has left its floorplan place or is
+not fixed, an input off its own island's tie or an output in use (the spares that an ECO lists as used aside), a
+spare flop whose clock reaches ``clk`` through anything but tree buffers and inverters, and a kind whose farthest
+logic cell lies more than 247.12 um from it. Its bad input is a small layout in which island 1 lacks its mux, one
+spare has moved, one input is on a logic net and one flop is behind a clock gate, checked against a limit of
+200 um. Its used cell has a logic input, which is allowed.
+
+The run track_reset covers the change of release 1.4.1, in which the oldest-entry search of the track table runs
+only when all 16 entries are valid. It stands outside the locked testbench as a patch to a copy of it
+(``eco/metal_eco/bench_track_reset.patch``), and the reference model generates its case at run time
+(``eco/metal_eco/track_reset_case.py``). One tile of 16 faces is detected at several tile origins. The first start
+fills the table, and a start 30 pixels further right makes 12 faces match and 4 take the oldest entries. At a new
+origin every face then searches a full table, and reset is asserted during the search of face 6, timed from the
+opening of the oldest-entry gate. The next start command is sent in the first cycle after the reset ends and must
+find an empty table. A later search meets a rising ``bist_en``. BIST cannot start inside a search, because a BIST
+request takes effect only once the copy is idle (Alchiba-FDE specification, section BIST), so the run checks that
+BIST, and with it the clear of the valid bits, follows the tile-done record. The first header after ``bist_en``
+falls reaches the buffer head in the first cycle in which it can be taken. The reload after BIST runs at frame 0,
+so an entry left valid by a missed clear would read as frame 0 and change every choice. All 125 records are
+compared with the model's, bit for bit.
+
+``make metal_eco_bench`` runs track_reset and the locked runs workload, reset and faces on the RTL of releases 1.4
+and 1.4.1 at 8.00 ns, in the simulator. Its bad input is a set of logs in which one run has no log, one ends with
+a simulator exit of 1, one has no verdict, the workload takes 151,658 cycles and track_reset has no line for its
+BIST request.
+
+``make gate_activity GATE_KNOWN='u_track_table.u_oldest_gate*'`` requires the enable of every gate that matches the
+pattern to be known in every counted cycle of the workload. It fails on the netlists of releases 1.3 and 1.4 with
+83 unknown cycles, which serve as its bad input, and it runs on the final netlist of release 1.4.1 as one of that
+release's own checks (``metal_eco_gate_activity``).
+
+========================================= ====================================================== =========================
+Check                                     Result                                                 Source
+========================================= ====================================================== =========================
+spare reach, final and filled 1.4 DEFs    62 islands whole, in place, tied off and clocked from  run 23
+                                          ``clk``, reach 208.7 to 217.3 um against 247.12 um
+equivalence and RTL check, 1.4 netlist    pass, 8,614 registers counted, spare flops left out    runs 23 and 24
+bench on the RTL of 1.4 and 1.4.1         8 of 8 runs give BENCH PASS, both workload runs take   ``make metal_eco_bench``
+                                          151,657 cycles
+track_reset on faulty copies of the RTL   fails with wrong track indices with the valid          ``make metal_eco_bench``
+                                          condition inverted, with the oldest entry no longer    on the copies
+                                          loaded at entry 0, and with the BIST clear of the
+                                          valid bits removed
+========================================= ====================================================== =========================
+
+The track_reset case passes on release 1.4's RTL as well, as it should: the old enable loads registers that no
+choice reads, so it changes only the gate's activity, not a record.
+
+What was not run:
+
+- track_reset in the sign-off command's own bench, which builds with Verilator. The run stands outside the locked
+  testbench, so the sign-off's coverage and mutants do not count it either.
+- track_reset on a netlist. ``make metal_eco_bench`` runs on the RTL alone.
+- An ECO that takes a spare flop into use, so the scan and reset rules of a used spare flop have not been exercised.

@@ -55,3 +55,31 @@ fde-lowpower,setup_slack_ns,1.05247
 fde-lowpower,synth_cells,42148
 fde-lowpower,timed_endpoints,48467
 fde-lowpower,wire_length_um,4.55707e+06
+fde-metal-eco,bench_cycles,151657
+fde-metal-eco,bench_evals_per_lane_cycle,0.6246
+fde-metal-eco,cell_area_um2,967084
+fde-metal-eco,core_area_um2,3.71184e+06
+fde-metal-eco,die_area_um2,3.73374e+06
+fde-metal-eco,excepted_endpoints,0
+fde-metal-eco,exceptions,1
+fde-metal-eco,hold_slack_ns,0.018351
+fde-metal-eco,period_ns,8
+fde-metal-eco,power_mw,67.9958
+fde-metal-eco,setup_slack_ns,0.371856
+fde-metal-eco,synth_cells,42203
+fde-metal-eco,timed_endpoints,48467
+fde-metal-eco,wire_length_um,4.50234e+06
+fde-spare,bench_cycles,151657
+fde-spare,bench_evals_per_lane_cycle,0.6246
+fde-spare,cell_area_um2,967084
+fde-spare,core_area_um2,3.71184e+06
+fde-spare,die_area_um2,3.73374e+06
+fde-spare,excepted_endpoints,0
+fde-spare,exceptions,1
+fde-spare,hold_slack_ns,0.018351
+fde-spare,period_ns,8
+fde-spare,power_mw,67.9956
+fde-spare,setup_slack_ns,0.371856
+fde-spare,synth_cells,42203
+fde-spare,timed_endpoints,48467
+fde-spare,wire_length_um,4.50183e+06
