@@ -57,6 +57,7 @@ the ECO's table in run 25 says otherwise; release 1.3's are in run 21.
 | Workload cycles | exactly 151,657, as release 1.0 | 151,657 | run 25 sign-off |
 | Setup, `func`, slow corner | 8.00 ns, 260 ps uncertainty | +0.372 ns without fill, +0.156 ns with the fill | run 25 sign-off, own check slack_check |
 | Hold, fast and slow corners, both modes | 50 ps uncertainty | +0.018 ns (`shift`) and +0.080 ns (`func`) without fill, +0.022 ns and +0.087 ns with the fill (fast) | run 25 sign-off, own check slack_check |
+| Clock gate enables, both modes, slow and fast | as any path | setup +0.172 ns (hand-made), +0.170 ns (inferred), +0.737 ns from the bank arbiter, with the fill (slow) | `make gate_enables` on the layout of run 25 |
 | The ECO's gate enable | as any path | setup +2.435 ns (slow), hold +0.520 ns (fast), known in every workload cycle | run 25 ECO stage, `make metal_eco_gate_activity` |
 | Metal-only ECO | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; base layers, placement, clock tree, pins and outline unchanged; 5 nets rerouted | run 25 sign-off (frozen) |
 | Spare cells | islands about 200 um apart, 40 to 60 (plan) | 62 islands, 992 cells, every kind within 217 um of every logic cell, 0.36 points of utilization | run 23, own check spare_reach |
