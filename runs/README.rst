@@ -40,6 +40,7 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 23   `23_spare_islands`_     gated RTL, 42,203 cells    fill     +0.472   0.000    +0.106   0      --    2,068,290 (56%)
 24   `24_spare_signoff`_     gated RTL, 42,203 cells    fill     +0.372   0.000    +0.018   0      1     2,068,290 (56%)
 25   `25_metal_eco`_         patched RTL, 42,203 cells  ECO      +0.372   0.000    +0.018   0      1     2,068,290 (56%)
+26   `26_release_1_4_1`_     patched RTL, 42,203 cells  ECO      +0.372   0.000    +0.018   0      1     2,068,290 (56%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -59,11 +60,12 @@ without fill, since its sign-off came later. Run 19, the first sign-off of relea
 machine and its figures were lost but for power and drop. Runs 20 and 21 are release runs of all four releases
 (run 20 failed on memory); their WNS and hold are the sign-off run's of release 1.3, without fill.
 
-Runs 22 to 25 belong to releases 1.4 and 1.4.1. Run 22 lays nothing out: it traces three findings of release
+Runs 22 to 26 belong to releases 1.4 and 1.4.1. Run 22 lays nothing out: it traces three findings of release
 1.3 on the layout of run 21. Run 23 is the layout of release 1.4, release 1.3 with 62 islands of spare cells; its
 WNS and hold are the flow's own, without fill. Runs 24 and 25 are the first sign-offs of release 1.4 and of the
 metal-only ECO of release 1.4.1 on it ("patched RTL": release 1.3's RTL and the patch in ``eco/metal_eco``), with
-the sign-off run's figures without fill. The shift hold of +0.018 ns is a scan enable on the port buffer's own net
+the sign-off run's figures without fill. Run 26 is the release run of all six releases; its figures are release
+1.4.1's, equal to run 25's. The shift hold of +0.018 ns is a scan enable on the port buffer's own net
 (run 24).
 
 .. _01_standin: 01_standin.rst
@@ -91,6 +93,7 @@ the sign-off run's figures without fill. The shift hold of +0.018 ns is a scan e
 .. _23_spare_islands: 23_spare_islands.rst
 .. _24_spare_signoff: 24_spare_signoff.rst
 .. _25_metal_eco: 25_metal_eco.rst
+.. _26_release_1_4_1: 26_release_1_4_1.rst
 
 Floorplan
 ---------

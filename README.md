@@ -8,7 +8,7 @@ records up the column. It runs on one clock, with eight SRAM macros: at 115 MHz 
 releases 1.0 to 1.2, and at 125 MHz (8.00 ns) from release 1.3 on. Release 1.4 adds spare cells, and release 1.4.1,
 the one to integrate, is a metal-only fix made from them.
 
-![Metal2 and its fill over the whole die, with the TopMetal1 straps (release 1.4.1, run 25)](runs/layout.png)
+![Metal2 and its fill over the whole die, with the TopMetal1 straps (release 1.4.1, run 26)](runs/layout.png)
 
 The picture shows Metal2 of release 1.4.1: the routed wires in grey, the fill in red and the TopMetal1 supply
 straps. The eight SRAMs stand in two columns with the centre channel between them, the link channel runs along
@@ -31,10 +31,14 @@ takes the nearest island's AND gate and routes four nets again; the frozen check
 resized or moved (run 25). `make metal_eco_bench` runs a reset and a BIST request in the middle of a search on both
 RTLs.
 
-Runs 24 and 25 signed off releases 1.4 and 1.4.1 from commits 7027b75 and e9deb1c. The sign-off command gave
-SIGNOFF OPEN for both, whose one open item is the TopMetal2 density minimum that the chip must meet, as for
-releases 1.1 to 1.3, and every own check passed once two scan checks learnt to count the spare flops apart
-(commits 9d3ed1f and 8d6dfcc). The release run of all six releases is run 26.
+`make signoff` from a clean checkout of commit 8d6dfcc built and signed off all six releases in run 26
+(`runs/26_release_1_4_1.rst`, 191 minutes in two lanes). The sign-off command gave SIGNOFF PASS for release 1.0
+and SIGNOFF OPEN for releases 1.1 to 1.4.1, whose one open item is the TopMetal2 density minimum that the chip must
+meet, and every own check and self-test passed. By the command's verdict releases 1.1 to 1.4.1 are therefore not
+signed off. Release 1.4.1 is commit 8d6dfcc; later commits add run records, documents and this README, none of
+them an input of a layout or a sign-off check. The first sign-offs of 1.4 and 1.4.1 (runs 24 and 25) found two
+own checks that counted the spare flops as chain flops and one that missed 1.4.1's floorplan report; both were
+fixed before run 26.
 
 Releases 1.3 (commit 5936c32, run 21), 1.2 (commit 176478a, run 16), 1.1 (commit 1c72ef7, run 13) and 1.0 (commit
 95706ff, runs 10 and 11) stay buildable from this checkout and give their DEF and GDS bytes as before: `make
@@ -46,39 +50,40 @@ figures, without fill, bound it from below.
 
 ## Targets and results
 
-The figures are those of release 1.4.1 in run 25 (`runs/25_metal_eco.rst`), from the flow of commit e9deb1c on the
-release 1.4 layout of run 23 (commit 7027b75). Where the fill matters, a figure is given from the sign-off run (no
+The figures are those of release 1.4.1 from commit 8d6dfcc: the sign-off and own checks of run 26, whose layouts are
+byte for byte those of runs 23 and 25, and the ECO stage's and the extra timing reports of runs 23 and 25 on them.
+Where the fill matters, a figure is given from the sign-off run (no
 fill in its extraction) and from the own checks with the fill grounded. Release 1.4's figures equal them but where
 the ECO's table in run 25 says otherwise; release 1.3's are in run 21.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power on the frame workload, typical corner | at most 70.5 mW, activity at 125 MHz | 68.0 mW (release 1.3: 66.7 mW) | run 25 sign-off |
-| Workload cycles | exactly 151,657, as release 1.0 | 151,657 | run 25 sign-off |
-| Setup, `func`, slow corner | 8.00 ns, 260 ps uncertainty | +0.372 ns without fill, +0.156 ns with the fill | run 25 sign-off, own check slack_check |
-| Hold, fast and slow corners, both modes | 50 ps uncertainty | +0.018 ns (`shift`) and +0.080 ns (`func`) without fill, +0.022 ns and +0.087 ns with the fill (fast) | run 25 sign-off, own check slack_check |
+| Power on the frame workload, typical corner | at most 70.5 mW, activity at 125 MHz | 68.0 mW (release 1.3: 66.7 mW) | run 26 sign-off |
+| Workload cycles | exactly 151,657, as release 1.0 | 151,657 | run 26 sign-off |
+| Setup, `func`, slow corner | 8.00 ns, 260 ps uncertainty | +0.372 ns without fill, +0.156 ns with the fill | run 26 sign-off, own check slack_check |
+| Hold, fast and slow corners, both modes | 50 ps uncertainty | +0.018 ns (`shift`) and +0.080 ns (`func`) without fill, +0.022 ns and +0.087 ns with the fill (fast) | run 26 sign-off, own check slack_check |
 | Clock gate enables, both modes, slow and fast | as any path | setup +0.172 ns (hand-made), +0.170 ns (inferred), +0.737 ns from the bank arbiter, with the fill (slow) | `make gate_enables` on the layout of run 25 |
 | The ECO's gate enable | as any path | setup +2.435 ns (slow), hold +0.520 ns (fast), known in every workload cycle | run 25 ECO stage, `make metal_eco_gate_activity` |
-| Metal-only ECO | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; base layers, placement, clock tree, pins and outline unchanged; 5 nets rerouted | run 25 sign-off (frozen) |
+| Metal-only ECO | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; base layers, placement, clock tree, pins and outline unchanged; 5 nets rerouted | run 26 sign-off (frozen) |
 | Spare cells | islands about 200 um apart, 40 to 60 (plan) | 62 islands, 992 cells, every kind within 217 um of every logic cell, 0.36 points of utilization | run 23, own check spare_reach |
-| Scan shift, `shift` | 40.0 ns | setup +21.9 ns without fill, +21.2 ns with the fill | run 25 sign-off, own check slack_check |
-| Slew, capacitance and fanout | the kit's and the SDC's limits | no violation, with and without the fill | run 25 sign-off, own check slack_check |
-| Clock insertion delay and skew, all sinks | at most 2.7 ns and 0.6 ns | 2.17 ns, 0.26 ns with the fill (slow) | run 25 own check clock_tree_check |
-| Port registers against the mean clock arrival | within 100 ps at every corner | 57 ps slow, 44 ps typical, 44 ps fast with the fill | run 25 own check clock_tree_check |
+| Scan shift, `shift` | 40.0 ns | setup +21.9 ns without fill, +21.2 ns with the fill | run 26 sign-off, own check slack_check |
+| Slew, capacitance and fanout | the kit's and the SDC's limits | no violation, with and without the fill | run 26 sign-off, own check slack_check |
+| Clock insertion delay and skew, all sinks | at most 2.7 ns and 0.6 ns | 2.17 ns, 0.26 ns with the fill (slow) | run 26 own check clock_tree_check |
+| Port registers against the mean clock arrival | within 100 ps at every corner | 57 ps slow, 44 ps typical, 44 ps fast with the fill | run 26 own check clock_tree_check |
 | Pass-through latency, both links | 3 cycles | 3 cycles on RTL and final netlist | bench, own check passthrough |
-| Throughput on the frame workload | at least 0.4 evaluations per lane per cycle | 0.6246 | run 25 sign-off |
-| Records against the reference model | bit-exact | every bench run passes on the patched RTL, and on the synthesized and final netlists | run 25 sign-off (bench, gatesim) |
-| Coverage and mutants | 90%; 85% and 70% caught | 98.8% lines, 96.8% branches; 28 of 30 and 20 of 20 caught, 2 listed survivors | run 25 sign-off |
-| Equivalence | the final netlist against a fresh synthesis of its RTL | proved, 8,614 registers; the spare flops are left out, since nothing reads them | run 25 sign-off, `make equiv` |
-| Standard cells | about 30,000 (estimate), ceiling 60,000 | 42,203 after synthesis, 8,614 registers | run 25 sign-off |
-| Die area | at most 3,733,800 um2 | 3,733,736 um2 | run 25 sign-off |
-| Utilization over the notched core | 53% at the start | 52.8% for the synthesized netlist in the fixed outline | run 25 own check utilization |
-| Static IR drop per rail | 3% (2% for the block) | 0.106% at 68.0 mW without fill | run 25 sign-off |
-| Density | the kit's rules | every layer within its rule but TopMetal2 (0%, the chip's): Activ 35.3%, Metal1 to Metal5 38.7% to 46.6%, TopMetal1 34.2% | run 25 sign-off and own check density |
-| DRC, LVS, antennas, routing | clean | all clean, with the fill; seam of two filled copies clean | run 25 sign-off, own check seam_drc |
-| Liberty models against the routed block | within 50 ps | within 8 ps, with the fill | run 25 own check views_check |
-| Flat timing of two abutted copies | closes at slow and fast, both modes | seam hold +0.469 ns, setup +4.57 ns, with the fill | run 25 own check abutment |
-| No control output unknown after reset | four-state | passes on RTL and final netlist | run 25 own checks |
+| Throughput on the frame workload | at least 0.4 evaluations per lane per cycle | 0.6246 | run 26 sign-off |
+| Records against the reference model | bit-exact | every bench run passes on the patched RTL, and on the synthesized and final netlists | run 26 sign-off (bench, gatesim) |
+| Coverage and mutants | 90%; 85% and 70% caught | 98.8% lines, 96.8% branches; 28 of 30 and 20 of 20 caught, 2 listed survivors | run 26 sign-off |
+| Equivalence | the final netlist against a fresh synthesis of its RTL | proved, 8,614 registers; the spare flops are left out, since nothing reads them | run 26 sign-off, `make equiv` |
+| Standard cells | about 30,000 (estimate), ceiling 60,000 | 42,203 after synthesis, 8,614 registers | run 26 sign-off |
+| Die area | at most 3,733,800 um2 | 3,733,736 um2 | run 26 sign-off |
+| Utilization over the notched core | 53% at the start | 52.8% for the synthesized netlist in the fixed outline | run 26 own check utilization |
+| Static IR drop per rail | 3% (2% for the block) | 0.106% at 68.0 mW without fill | run 26 sign-off |
+| Density | the kit's rules | every layer within its rule but TopMetal2 (0%, the chip's): Activ 35.3%, Metal1 to Metal5 38.7% to 46.6%, TopMetal1 34.2% | run 26 sign-off and own check density |
+| DRC, LVS, antennas, routing | clean | all clean, with the fill; seam of two filled copies clean | run 26 sign-off, own check seam_drc |
+| Liberty models against the routed block | within 50 ps | within 8 ps, with the fill | run 26 own check views_check |
+| Flat timing of two abutted copies | closes at slow and fast, both modes | seam hold +0.469 ns, setup +4.57 ns, with the fill | run 26 own check abutment |
+| No control output unknown after reset | four-state | passes on RTL and final netlist | run 26 own checks |
 
 LANES is 3, the value nearest the 30,000-cell estimate at which the throughput model and the bench give at least
 0.4. The design is about 1.4 times the estimate, mostly the node file's read ports and the pixel crossbar that the
