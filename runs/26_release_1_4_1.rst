@@ -143,57 +143,65 @@ group, in both modes at the slow and fast corners with the fill grounded, is the
 path_groups`` on the filled layouts of runs 23 and 25; the groups of release 1.4.1 are listed in run 25).
 
 ==================================================  =========  =========
-Figure                                              1.3        1.4
+Figure                                              1.4        1.4.1
 ==================================================  =========  =========
 Clock period (ns)                                   8.00       8.00
-Setup, func, slow, sign-off extraction (ns)         +0.466     +0.372
-Setup, func, typ, sign-off extraction (ns)          +3.205     +3.227
-Setup, func, fast, sign-off extraction (ns)         +3.601     +3.608
-Setup, shift, slow, sign-off extraction (ns)        +21.263    +21.887
-Hold, func, slow, sign-off extraction (ns)          +0.301     +0.295
+Setup, func, slow, sign-off extraction (ns)         +0.372     +0.372
+Setup, func, typ, sign-off extraction (ns)          +3.227     +3.227
+Setup, func, fast, sign-off extraction (ns)         +3.608     +3.608
+Setup, shift, slow, sign-off extraction (ns)        +21.887    +21.887
+Hold, func, slow, sign-off extraction (ns)          +0.295     +0.295
 Hold, func, fast, sign-off extraction (ns)          +0.080     +0.080
-Hold, shift, slow, sign-off extraction (ns)         +0.245     +0.226
-Hold, shift, fast, sign-off extraction (ns)         +0.043     +0.018
-Setup, func, slow, with fill (ns)                   +0.249     +0.156
-Setup, func, typ, with fill (ns)                    +3.059     +3.116
-Setup, func, fast, with fill (ns)                   +3.549     +3.546
-Setup, shift, slow, with fill (ns)                  +20.419    +21.235
-Hold, func, slow, with fill (ns)                    +0.319     +0.314
-Hold, func, fast, with fill (ns)                    +0.095     +0.087
-Hold, shift, slow, with fill (ns)                   +0.265     +0.256
-Hold, shift, fast, with fill (ns)                   +0.044     +0.022
+Hold, shift, slow, sign-off extraction (ns)         +0.226     +0.226
+Hold, shift, fast, sign-off extraction (ns)         +0.018     +0.018
+Setup, func, slow, with fill (ns)                   +0.156     +0.156
+Setup, func, typ, with fill (ns)                    +3.116     +3.116
+Setup, func, fast, with fill (ns)                   +3.546     +3.546
+Setup, shift, slow, with fill (ns)                  +21.235    +21.235
+Hold, func, slow, with fill (ns)                    +0.314     +0.314
+Hold, func, fast, with fill (ns)                    +0.087     +0.087
+Hold, shift, slow, with fill (ns)                   +0.256     +0.256
+Hold, shift, fast, with fill (ns)                   +0.022     +0.022
 Cells after synthesis                               42,203     42,203
-Placed cells (with fill cells)                      51,745     52,904
-Logic cells                                         38,444     38,444
-Cell area (um2)                                     951,214    967,084
-Utilization (%)                                     55.3       55.7
-Power, typical corner, workload (mW)                66.72      68.00
-  clock (mW)                                        9.78       10.49
-  sequential (mW)                                   20.94      21.30
-  combinational (mW)                                8.75       8.95
+Placed cells (with fill cells)                      52,904     52,904
+Logic cells                                         38,444     38,353
+Cell area (um2)                                     967,084    967,084
+Utilization (%)                                     55.7       55.7
+Power, typical corner, workload (mW)                68.00      68.00
+  clock (mW)                                        10.49      10.49
+  sequential (mW)                                   21.30      21.30
+  combinational (mW)                                8.95       8.95
   SRAMs (mW)                                        27.26      27.26
   leakage (mW)                                      0.015      0.015
 Workload (ns)                                       1,255,168  1,255,168
-Workload energy (uJ)                                83.75      85.35
+Workload energy (uJ)                                85.35      85.35
 Bench cycles                                        151,657    151,657
-Static drop, worst rail (%)                         0.116      0.106
-Clock latency, slow, sign-off (ns)                  1.664      1.760
-Clock skew, sign-off (ns)                           0.286      0.252
-Port skew, sign-off (ns)                            0.168      0.128
-Insertion delay, slow, with fill (ns)               2.062      2.173
-Skew over all sinks, with fill (ns)                 0.272      0.260
-Port registers from the mean, slow, with fill (ps)  80         57
-Port registers from the mean, typ, with fill (ps)   71         44
-Port registers from the mean, fast, with fill (ps)  62         44
-Wire length (m)                                     4.395      4.502
-Vias                                                463,724    463,992
-Final netlist: buffers                              7,524      7,874
-Final netlist: inverters                            8,144      8,112
-Final netlist: delay cells                          189        269
+Static drop, worst rail (%)                         0.106      0.106
+Clock latency, slow, sign-off (ns)                  1.760      1.760
+Clock skew, sign-off (ns)                           0.252      0.252
+Port skew, sign-off (ns)                            0.128      0.128
+Insertion delay, slow, with fill (ns)               2.173      2.173
+Skew over all sinks, with fill (ns)                 0.260      0.260
+Port registers from the mean, slow, with fill (ps)  57         57
+Port registers from the mean, typ, with fill (ps)   44         44
+Port registers from the mean, fast, with fill (ps)  44         44
+Wire length (m)                                     4.502      4.502
+Vias                                                463,992    464,001
+Spare islands                                       62         62
+Spare cell area (um2)                               12,712     12,712
+Spare reach, largest over the kinds (um)            217.3      217.3
+Frozen check: cells added                           0          0
+Frozen check: cells removed                         0          0
+Frozen check: cells resized                         0          0
+Frozen check: cells moved                           0          0
+Frozen check: nets rerouted                         1          5
+Final netlist: buffers                              7,874      7,874
+Final netlist: inverters                            8,112      8,112
+Final netlist: delay cells                          269        269
 Final netlist: clock gates                          839        839
-Final netlist: flip-flops                           8,614      8,676
-Final netlist: antenna diodes                       2          1
-==================================================  =========  =========1
+Final netlist: flip-flops                           8,676      8,676
+Final netlist: antenna diodes                       1          1
+==================================================  =========  =========
 
 Not run or not checked
 ----------------------
