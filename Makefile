@@ -11,6 +11,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/spare.mk
+include scripts/compact.mk
 include eco/metal_eco/bench.mk
 include scripts/power.mk
 include scripts/handoff.mk

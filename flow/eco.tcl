@@ -25,6 +25,11 @@ global_route -start_incremental
 repair_design {*}[step_options repair_design]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# release 1.5: hold in scan shift too (flow/shift_hold.tcl)
+if {[info exists hold_in_shift]} {
+    set hold_margin_now $eco_hold_margin
+    source flow/shift_hold.tcl
+}
 
 proc set_status {block names status} {
     foreach name $names {

@@ -4,7 +4,8 @@
 
 # Each release is laid out in a build folder of its own, and the folder selects its settings. build/fde is
 # release 1.0 (and 1.1, its fill ECO), build/fde-lowpower release 1.2, build/fde-125 release 1.3, build/fde-spare
-# release 1.4 and build/fde-metal-eco release 1.4.1, and folders named after them hold their trials.
+# release 1.4, build/fde-metal-eco release 1.4.1 and build/fde-compact release 1.5, and folders named after them
+# hold their trials.
 FDE_BUILD ?= build/fde
 FDE_RTL ?= $(sort $(wildcard rtl/*.sv))
 FDE_DESIGN := designs/fde.json
@@ -24,6 +25,12 @@ ifneq ($(filter build/fde-spare%,$(FDE_BUILD)),)
 include flow/lowpower.mk
 include flow/grade125.mk
 include flow/spare.mk
+endif
+ifneq ($(filter build/fde-compact%,$(FDE_BUILD)),)
+include flow/lowpower.mk
+include flow/grade125.mk
+include flow/spare.mk
+include flow/compact.mk
 endif
 # Release 1.4.1 is a metal-only ECO on the routed database of release 1.4, so its final database comes from
 # eco/metal_eco/metal_eco.mk in place of the stages below.
@@ -210,7 +217,7 @@ $(FDE_BUILD)/placed.png: $(FDE_BUILD)/placed.def flow/picture.tcl
 FDE_CHECKED ?= $(FDE_BUILD)/placed.def
 
 check_floorplan: $(FDE_CHECKED)
-	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $< $(FDE_SETTINGS:%=--settings %) \
 		--floorplan $(FDE_BUILD)/reports/floorplan/floorplan.txt
 
 # the check must fail on its small bad case

@@ -11,6 +11,11 @@ repair_design {*}[step_options repair_design]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# release 1.5: hold in scan shift too (flow/shift_hold.tcl)
+if {[info exists hold_in_shift]} {
+    set hold_margin_now $hold_margin
+    source flow/shift_hold.tcl
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 

@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import math
 import re
 import subprocess
 import sys
@@ -29,9 +30,20 @@ PARTNERS = [
 WEST = ["clk", "scan_en", "bist_en", "bist_done", "bist_fail", "copy_id"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID = 5
+# the kit's core site, in um
+SITE = 0.48
+ROW_HEIGHT = 3.78
 
 
-def read_settings(path):
+def read_settings(paths):
+    """The settings of a release, its files in order, each later one over the earlier ones."""
+    settings = {}
+    for path in paths:
+        settings.update(read_settings_file(path))
+    return settings
+
+
+def read_settings_file(path):
     settings = {}
     with open(path) as text:
         for line in text:
@@ -170,31 +182,91 @@ def check(design, settings, floorplan, sizes, check_chains):
                   f"and {um(tall):.0f} um tall in the middle of the east edge")
     if not notched:
         return result.misses
-    if "die_width" in settings:
-        fixed = (round(float(settings["die_width"]) * units), round(float(settings["die_height"]) * units))
-        result.expect("outline", (width, height) == fixed,
-                      f"{um(width):.2f} x {um(height):.2f} um, fixed at {um(fixed[0]):.2f} x {um(fixed[1]):.2f} um")
-
-    # utilization over the core without its notch
+    # The core keeps its margins inside the die and ends on whole rows and sites; its notch keeps the margin from
+    # the die's notch and ends on whole rows too, so both are taken from the layout's die and rows.
     margin_x = float(settings["core_margin_x"])
     margin_y = float(settings["core_margin_y"])
-    core = (um(width) - 2 * margin_x) * (um(height) - 2 * margin_y) \
-        - (um(depth) + margin_x) * (um(tall) + 2 * margin_y)
+    site, row_height = SITE, ROW_HEIGHT
+
+    def core_of(die_height, notch_bottom, notch_top):
+        """Core area in um2 and the core notch's rows, for a die of the layout's width."""
+        core_width = math.floor((um(width) - 2 * margin_x) / site + 1e-9) * site
+        core_height = math.floor((die_height - 2 * margin_y) / row_height + 1e-9) * row_height
+        notch_left = margin_x + math.floor((um(width - depth) - 2 * margin_x) / site + 1e-9) * site
+        bottom = margin_y + math.floor((notch_bottom - 2 * margin_y) / row_height + 1e-9) * row_height
+        top = margin_y + math.ceil((notch_top + margin_y - margin_y) / row_height - 1e-9) * row_height
+        return core_width * core_height - (um(width) - margin_x - notch_left) * (top - bottom), \
+            round((top - bottom) / row_height)
+
+    core, notch_rows = core_of(um(height), um(notch[1]), um(notch[3]))
     macro_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for n, c in design["components"].items() if n in MACROS)
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for n, c in design["components"].items() if n not in MACROS)
     start = (float(floorplan["cell_area_um2"]) + macro_area) / core
-    target = float(settings["utilization"])
-    if "die_width" in settings:
-        # Once the outline is fixed, the start utilization follows the netlist, within the settings' bound.
-        bound = float(settings["max_start_utilization"])
-        result.expect("utilization", start <= bound,
-                      f"{start:.3f} of {core:.0f} um2 from the synthesized cells in the fixed outline, derived at "
-                      f"{target}, at most {bound}")
-    else:
+    print(f"NOTE core: {core:.0f} um2 with a notch of {notch_rows} rows, from the layout's die")
+    if "outline_utilization" in settings:
+        # A derivative's outline: the die keeps its width, and its height is the fewest whole rows at which the
+        # synthesized cells and macros fill at most the rule's share of the notched core, plus the extra rows.
+        target = float(settings["outline_utilization"])
+        extra = int(settings.get("outline_extra_rows", 0))
+        needed = (float(floorplan["cell_area_um2"]) + macro_area) / target
+        rows = int(math.ceil(float(settings["notch_height"]) / row_height)) + 2
+        while True:
+            die_height = rows * row_height + 2 * margin_y
+            trial, _ = core_of(die_height, die_height / 2 - um(tall) / 2, die_height / 2 + um(tall) / 2)
+            if trial >= needed:
+                break
+            rows += 1
+        rows += extra
+        ruled = round((rows * row_height + 2 * margin_y) * units)
+        result.expect("outline", width == round(float(settings["die_width"]) * units) and abs(height - ruled) <= GRID,
+                      f"{um(width):.2f} x {um(height):.2f} um; the rule of {target:.0%} gives {rows - extra} rows"
+                      f"{f' and {extra} more' if extra else ''}, a die {float(settings['die_width']):.2f} x "
+                      f"{um(ruled):.2f} um")
         result.expect("utilization", abs(start - target) <= 0.005,
-                      f"{start:.3f} of {core:.0f} um2 from the synthesized cells, target {target}")
-    placed = (cell_area + macro_area) / core
-    result.expect("placed utilization", placed <= 0.70, f"{placed:.3f} with scan flops and repair buffers")
+                      f"{start:.3f} of {core:.0f} um2 from the synthesized cells, the rule's {target} within 0.005")
+        # Placement spreads the cells to at most its target density in every bin, so the placed cells may fill
+        # the rows to that density and no more; the central band, which holds most of the logic, is held to it
+        # on its own.
+        density = float(settings["place_density"])
+        rows_area = sum((x1 - x0) * row_height * units for x0, _, x1 in design["rows"]) / units / units
+        bound = (macro_area + density * rows_area) / core
+        placed = (cell_area + macro_area) / core
+        result.expect("placed utilization", placed <= bound,
+                      f"{placed:.3f} with scan flops and repair buffers, at most {bound:.3f}: the macros and the "
+                      f"placement's target density {density} over {rows_area:.0f} um2 of rows")
+        south = [c for n, c in design["components"].items() if n in MACROS and MACROS[n][1] == 2]
+        north = [c for n, c in design["components"].items() if n in MACROS and MACROS[n][1] == 1]
+        halo = float(settings["macro_halo"])
+        if south and north:
+            low = um(south[0][2]) + sizes[south[0][0]][1] + halo
+            high = um(north[0][2]) - halo
+            band_rows = sum((x1 - x0) / units * row_height for x0, y0, x1 in design["rows"]
+                            if low <= um(y0) and um(y0) + row_height <= high)
+            band_cells = sum(sizes[c[0]][0] * sizes[c[0]][1] for n, c in design["components"].items()
+                             if n not in MACROS and low <= um(c[2]) + sizes[c[0]][1] / 2 <= high)
+            band = band_cells / band_rows if band_rows else float("inf")
+            result.expect("band density", band <= density,
+                          f"{band:.3f} of the central band's rows (y = {low:.1f} to {high:.1f} um), at most the "
+                          f"placement's target density {density}")
+        else:
+            result.expect("band density", False, "the macros around the central band are missing")
+    else:
+        if "die_width" in settings:
+            fixed = (round(float(settings["die_width"]) * units), round(float(settings["die_height"]) * units))
+            result.expect("outline", (width, height) == fixed,
+                          f"{um(width):.2f} x {um(height):.2f} um, fixed at {um(fixed[0]):.2f} x {um(fixed[1]):.2f} um")
+        target = float(settings["utilization"])
+        if "die_width" in settings:
+            # Once the outline is fixed, the start utilization follows the netlist, within the settings' bound.
+            bound = float(settings["max_start_utilization"])
+            result.expect("utilization", start <= bound,
+                          f"{start:.3f} of {core:.0f} um2 from the synthesized cells in the fixed outline, derived at "
+                          f"{target}, at most {bound}")
+        else:
+            result.expect("utilization", abs(start - target) <= 0.005,
+                          f"{start:.3f} of {core:.0f} um2 from the synthesized cells, target {target}")
+        placed = (cell_area + macro_area) / core
+        result.expect("placed utilization", placed <= 0.70, f"{placed:.3f} with scan flops and repair buffers")
 
     # nothing in the notch
     inside = [name for name, (master, x, y, _) in design["components"].items()
@@ -363,35 +435,40 @@ def check(design, settings, floorplan, sizes, check_chains):
     return result.misses
 
 
-def run(def_path, settings_path, floorplan_path, chains=True):
+def run(def_path, settings_paths, floorplan_path, chains=True):
     views = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sizes = read_sizes(glob.glob(os.path.join(views, "*.lef")))
     floorplan = dict(line.split() for line in open(floorplan_path) if line.strip())
-    return check(read_def(def_path), read_settings(settings_path), floorplan, sizes, chains)
+    return check(read_def(def_path), read_settings(settings_paths), floorplan, sizes, chains)
 
 
 def self_test():
-    """The small bad layout under tests/cases must miss exactly its planted faults."""
+    """Each small bad layout under tests/cases must miss exactly its planted faults: one in a fixed outline, and one
+    in an outline from release 1.5's utilization rule."""
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-    case = os.path.join(root, "tests", "cases", "check_floorplan_bad")
-    expected = set(open(os.path.join(case, "expected_misses.txt")).read().split("\n")) - {""}
-    command = [sys.executable, os.path.abspath(__file__), "--def", os.path.join(case, "fde.def"),
-               "--settings", os.path.join(case, "settings.tcl"), "--floorplan", os.path.join(case, "floorplan.txt")]
-    done = subprocess.run(command, capture_output=True, text=True)
-    print(done.stdout, end="")
-    found = {line[5:].split(":")[0] for line in done.stdout.splitlines() if line.startswith("MISS ")}
-    if done.returncode == 1 and found == expected:
-        print(f"self-test: the bad case fails on exactly {', '.join(sorted(expected))}")
-        return 0
-    print(f"self-test FAILED: exit {done.returncode}, misses {sorted(found)}, expected {sorted(expected)}")
-    print(done.stderr, end="")
-    return 1
+    failed = 0
+    for name in ("check_floorplan_bad", "check_floorplan_compact_bad"):
+        case = os.path.join(root, "tests", "cases", name)
+        expected = set(open(os.path.join(case, "expected_misses.txt")).read().split("\n")) - {""}
+        command = [sys.executable, os.path.abspath(__file__), "--def", os.path.join(case, "fde.def"),
+                   "--settings", os.path.join(case, "settings.tcl"), "--floorplan", os.path.join(case, "floorplan.txt")]
+        done = subprocess.run(command, capture_output=True, text=True)
+        print(done.stdout, end="")
+        found = {line[5:].split(":")[0] for line in done.stdout.splitlines() if line.startswith("MISS ")}
+        if done.returncode == 1 and found == expected:
+            print(f"self-test: the bad case {name} fails on exactly {', '.join(sorted(expected))}")
+            continue
+        print(f"self-test FAILED: {name}: exit {done.returncode}, misses {sorted(found)}, expected {sorted(expected)}")
+        print(done.stderr, end="")
+        failed = 1
+    return failed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path")
-    parser.add_argument("--settings")
+    parser.add_argument("--settings", action="append", help="the release's settings files in order; may be given "
+                        "more than once, each later file over the earlier ones")
     parser.add_argument("--floorplan", help="the floorplan stage's figures")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()

@@ -202,7 +202,7 @@ utilization:
 	$(call need,$(CHECK_DEF) $(FLOORPLAN_REPORT))
 	@mkdir -p $(CHECK_BUILD)/utilization
 	python3 scripts/strip_layout.py $(CHECK_DEF) $(CHECK_BUILD)/utilization/fde.def
-	python3 scripts/check_floorplan.py --def $(CHECK_BUILD)/utilization/fde.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(CHECK_BUILD)/utilization/fde.def $(FDE_SETTINGS:%=--settings %) \
 		--floorplan $(FLOORPLAN_REPORT)
 
 # Setup and hold slack and the electrical limits in both modes at every corner: $(1) DEF, $(2) parasitics of a

@@ -15,7 +15,8 @@ import checks_common as common
 
 BLOCK = "fde"
 PAIR = "fde_seam"
-DIE_HEIGHT = 1961.82
+# The die's outline in the GDS, whose top edge is the seam: the kit's placement and routing boundary
+BOUNDARY = (189, 0)
 
 # The deck runs on a strip of 50 um each side of the seam, and markers count within 25 um of it. The cut at the
 # strip's edge leaves shapes that the deck flags (slivers, cells cut in half), and the widest reach of a local
@@ -65,6 +66,17 @@ def build_strip(args):
     # planted shapes
     for layer, datatype, box in read_boxes(args.boxes) if args.boxes else []:
         block.shapes(layout.layer(layer, datatype)).insert(box)
+
+    # The die height comes from the block's boundary unless given, so that the copies abut at the layout's own
+    # height (release 1.5 is shorter than the releases before it).
+    if args.height is None:
+        index = layout.find_layer(*BOUNDARY)
+        outline = block.dbbox_per_layer(index) if index is not None else db.DBox()
+        if outline.empty():
+            sys.exit(f"seam_drc: the cell {BLOCK} has no boundary on {BOUNDARY[0]}/{BOUNDARY[1]} to take the die height from")
+        if abs(outline.bottom) > layout.dbu / 2:
+            sys.exit(f"seam_drc: the boundary of {BLOCK} starts at y = {outline.bottom:g} um, not 0")
+        args.height = outline.top
 
     # Shapes beyond the north or south edge lie over the next copy.
     beyond = []
@@ -178,7 +190,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--deck", required=True, help="the kit's DRC runner")
     parser.add_argument("--python", default=os.environ.get("PYTHON_EXE", "python3"))
-    parser.add_argument("--height", type=float, default=DIE_HEIGHT)
+    parser.add_argument("--height", type=float, help="die height in um; by default the top of the block's boundary")
     parser.add_argument("--strip", type=float, default=STRIP_HALF)
     parser.add_argument("--band", type=float, default=BAND_HALF)
     parser.add_argument("--expect", help="rules that a bad input must break, one a line")

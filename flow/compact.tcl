@@ -1,0 +1,27 @@
+# Settings of release 1.5, the compact derivative, over those of release 1.4 (flow/spare.tcl)
+
+# floorplan
+# The die keeps its width and takes its height from the derivative's utilization rule (flow/outline.tcl): the
+# fewest whole rows at which the synthesized cells and macros fill at most 65% of the notched core. The
+# specification allows two rows more, for a deeper south channel (edge_channel) should the rows above the notch
+# overflow in the global route.
+set outline_utilization 0.65
+set outline_extra_rows 0
+
+# placement
+# The notched core's free rows shrink from about 2.26 to 1.60 mm2 while the cells stay, so the placed cells fill
+# about 60% of them on average, against 43% in release 1.4. At release 1.4's target density of 0.62 the placer
+# would have to spread the cells evenly over every row; a higher target lets the central band's logic stay
+# dense next to its lanes and banks and leaves the channels for the rest.
+set place_density 0.72
+# Placement fills the free rows of the north and south channels, where the SRAM buses run, to at most this
+# share, in per cent (flow/channels.tcl): release 1.4 had 15% and 26% there.
+set channel_density 25.0
+# and the centre channel between the two south macro rows to this share, where release 1.4 had 35%
+set centre_channel_density 35.0
+
+# scan
+# the scan enable's root buffer (flow/scan_enable_tree.tcl), and hold repaired with the scan enable free too
+# (flow/shift_hold.tcl), after the functional mode's
+set scan_enable_root sg13g2_buf_16
+set hold_in_shift 1
