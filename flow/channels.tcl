@@ -1,12 +1,8 @@
-# Release 1.5: partial placement blockages over the free rows of the north and south channels, outside the
-# capture strips. At the compact outline the placer spread the logic evenly over every free row at its target
-# density, and filled these channels to 0.48 (north) and 0.41 (south) of their rows, against 0.15 and 0.26 in
-# release 1.4. The SRAM buses run along them to the centre channel, and the global route overflowed there by
-# about 900 tracks (run 27). The blockages hold the global placer to channel_density there, as in release 1.4,
-# and flow/global.tcl takes them away before the cells are legalised. With those two, the overflow moved to the
-# centre channel between the south banks (600 tracks on Metal2 and Metal4), which the placer had filled to 0.61
-# against 0.35 in release 1.4, where the south macros' nets climb to the band: a third blockage holds it to
-# centre_channel_density.
+# Release 1.5: partial placement blockages for global placement, taken away before legalisation (flow/global.tcl).
+# At the compact outline the placer spread the logic over every free row. It filled the north and south channels,
+# where the SRAM buses run, to 0.48 and 0.41 of their rows against 0.15 and 0.26 in release 1.4, and let half of
+# tree lane 2 into the pocket between the track table and bank 3, whose nets reach the band only through the
+# centre channel and the 10 um east of bank 3. Each overflowed the global route by 250 to 1,100 tracks (run 28).
 set core [$block getCoreArea]
 set halo [expr {round($macro_halo * $dbu)}]
 set depth [expr {round($capture_depth * $dbu)}]
@@ -16,6 +12,13 @@ set south_top ""
 set west_edge ""
 set east_edge ""
 set south_row_top ""
+set pockets {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -36,16 +39,32 @@ foreach inst [$block getInsts] {
         set south_top [expr {$south_top eq "" ? $edge : min($south_top, $edge)}]
     }
 }
+# Rows between two macros of one column, south of the band, reach the band only through the centre channel: the
+# track table is shorter than the banks, which leaves such a pocket between it and bank 3.
+foreach low $macros {
+    foreach high $macros {
+        if {[$high yMin] <= [$low yMax] || [$high xMin] != [$low xMin] || [$high yMin] > $south_row_top} continue
+        set bottom [expr {[$low yMax] + $halo}]
+        set top [expr {[$high yMin] - $halo}]
+        if {$top - $bottom > $depth} {
+            lappend pockets [list [$low xMin] $bottom [$low xMax] $top]
+        }
+    }
+}
 if {$north_bottom eq "" || $south_top eq "" || $south_row_top eq ""} {
     error "channels: no macro row along the north or the south channel, or south of the band"
 }
 set west_edge [expr {$west_edge + $halo}]
 set east_edge [expr {$east_edge - $halo}]
 set channel_blockages {}
-foreach {name left bottom right top density} [list \
-        north [$core xMin] $north_bottom [$core xMax] $north_top $channel_density \
-        south [$core xMin] [$core yMin] [$core xMax] $south_top $channel_density \
-        centre $west_edge $south_top $east_edge $south_row_top $centre_channel_density] {
+set parts {}
+foreach pocket $pockets {
+    lappend parts pocket {*}$pocket [dict get $channel_density pocket]
+}
+foreach {name left bottom right top density} [list {*}$parts \
+        north [$core xMin] $north_bottom [$core xMax] $north_top [dict get $channel_density north] \
+        south [$core xMin] [$core yMin] [$core xMax] $south_top [dict get $channel_density south] \
+        centre $west_edge $south_top $east_edge $south_row_top [dict get $channel_density centre]] {
     if {$top <= $bottom || $right <= $left} continue
     set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
     $blockage setMaxDensity $density

@@ -14,11 +14,14 @@ set outline_extra_rows 0
 # would have to spread the cells evenly over every row; a higher target lets the central band's logic stay
 # dense next to its lanes and banks and leaves the channels for the rest.
 set place_density 0.72
-# Placement fills the free rows of the north and south channels, where the SRAM buses run, to at most this
-# share, in per cent (flow/channels.tcl): release 1.4 had 15% and 26% there.
-set channel_density 25.0
-# and the centre channel between the two south macro rows to this share, where release 1.4 had 35%
-set centre_channel_density 35.0
+# The band's cells may fill it to this density once repaired and clocked (own check utilization). The tree and
+# repair add about two points to the placed band (0.72 at global placement, 0.74 at global route in run 28).
+set placed_band_density 0.78
+# Placement fills the free rows of the north and south channels, where the SRAM buses run, the centre channel
+# between the two south macro rows, and the pocket between the track table and bank 3 to at most these shares, in
+# per cent (flow/channels.tcl). Release 1.4 had 12%, 26% and 47% in the channels, and 8.5% in the north channel's
+# mouth to the centre channel, where the node store buses turn.
+set channel_density {north 10.0 south 25.0 centre 35.0 pocket 25.0}
 
 # scan
 # the scan enable's root buffer (flow/scan_enable_tree.tcl), and hold repaired with the scan enable free too

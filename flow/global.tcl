@@ -2,7 +2,7 @@
 # timing
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Release 1.5 holds the placer to a lower density in the north and south channels (flow/channels.tcl).
+# Release 1.5 holds the placer to a lower density in the channels (flow/channels.tcl).
 if {[info exists channel_density]} {
     source flow/channels.tcl
 }

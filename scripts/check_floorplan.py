@@ -224,16 +224,16 @@ def check(design, settings, floorplan, sizes, check_chains):
                       f"{um(ruled):.2f} um")
         result.expect("utilization", abs(start - target) <= 0.005,
                       f"{start:.3f} of {core:.0f} um2 from the synthesized cells, the rule's {target} within 0.005")
-        # Placement spreads the cells to at most its target density in every bin, so the placed cells may fill
-        # the rows to that density and no more; the central band, which holds most of the logic, is held to it
-        # on its own.
-        density = float(settings["place_density"])
+        # The central band, which holds most of the logic, is held to the density that the settings allow it
+        # once placed, repaired and clocked; the placed cells as a whole may fill every row to that density and
+        # no more.
+        density = float(settings.get("placed_band_density", settings["place_density"]))
         rows_area = sum((x1 - x0) * row_height * units for x0, _, x1 in design["rows"]) / units / units
         bound = (macro_area + density * rows_area) / core
         placed = (cell_area + macro_area) / core
         result.expect("placed utilization", placed <= bound,
                       f"{placed:.3f} with scan flops and repair buffers, at most {bound:.3f}: the macros and the "
-                      f"placement's target density {density} over {rows_area:.0f} um2 of rows")
+                      f"band's bound {density} over {rows_area:.0f} um2 of rows")
         south = [c for n, c in design["components"].items() if n in MACROS and MACROS[n][1] == 2]
         north = [c for n, c in design["components"].items() if n in MACROS and MACROS[n][1] == 1]
         halo = float(settings["macro_halo"])
@@ -246,8 +246,7 @@ def check(design, settings, floorplan, sizes, check_chains):
                              if n not in MACROS and low <= um(c[2]) + sizes[c[0]][1] / 2 <= high)
             band = band_cells / band_rows if band_rows else float("inf")
             result.expect("band density", band <= density,
-                          f"{band:.3f} of the central band's rows (y = {low:.1f} to {high:.1f} um), at most the "
-                          f"placement's target density {density}")
+                          f"{band:.3f} of the central band's rows (y = {low:.1f} to {high:.1f} um), at most {density}")
         else:
             result.expect("band density", False, "the macros around the central band are missing")
     else:

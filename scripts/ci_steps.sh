@@ -71,19 +71,23 @@ for check in "${checks[@]}"; do
     report "$check" "$status" "$seconds"
 done
 
-# The newest layout, release 1.4, in its own build folder through global placement: its spare islands against
-# the floorplan, its equivalence with the patched RTL, its early check at 8.00 ns and the gates' enables on the
-# workload. Then the RTL of release 1.4.1: its synthesized netlist must hold the oldest-entry gate's enable known
-# in every workload cycle, and the bench runs on both RTLs.
-spare=build/fde-spare
-step spare_layout make --no-print-directory global_place FDE_BUILD=$spare
-step spare_islands make --no-print-directory spare_reach FDE_BUILD=$spare CHECK_DEF=$spare/global.def
-step spare_equivalence make --no-print-directory equiv FDE_BUILD=$spare
+# The newest layout, release 1.5, in its own build folder through global placement: its floorplan against the
+# derivative's rule, its spare islands against the floorplan, its equivalence with the patched RTL, its early check
+# at 8.00 ns and the gates' enables on the workload. Then the RTL of release 1.4.1, which release 1.5 shares: its
+# synthesized netlist must hold the oldest-entry gate's enable known in every workload cycle, and the bench runs on
+# both RTLs.
+compact=build/fde-compact
+step compact_layout make --no-print-directory global_place FDE_BUILD=$compact
+step compact_floorplan make --no-print-directory check_floorplan FDE_BUILD=$compact FDE_CHECKED=$compact/global.def
+step compact_feed_points make --no-print-directory feed_points_check CHECK_DEF=$compact/global.def
+step compact_islands make --no-print-directory spare_reach FDE_BUILD=$compact CHECK_DEF=$compact/global.def
+step compact_equivalence make --no-print-directory equiv FDE_BUILD=$compact
 started=$SECONDS
-signoff_verdict build/ci/spare_early.log make --no-print-directory early FDE_BUILD=$spare \
-    SIGNOFF_CONFIG=signoff/fde-spare.toml
-report spare_early $? $((SECONDS - started))
-step spare_gate_activity make --no-print-directory gate_activity FDE_BUILD=$spare
+signoff_verdict build/ci/compact_early.log make --no-print-directory early FDE_BUILD=$compact \
+    SIGNOFF_CONFIG=signoff/fde-compact.toml
+report compact_early $? $((SECONDS - started))
+step compact_gate_activity make --no-print-directory gate_activity FDE_BUILD=$compact \
+    "GATE_KNOWN=u_track_table.u_oldest_gate*"
 step metal_eco_synthesis make --no-print-directory synth FDE_BUILD=build/fde-metal-eco
 step metal_eco_gate_activity make --no-print-directory gate_activity FDE_BUILD=build/fde-metal-eco \
     "GATE_KNOWN=u_track_table.u_oldest_gate*"
