@@ -25,12 +25,12 @@ SIGNOFF_CONFIG := signoff/fde.toml
 
 # make signoff builds and signs off every release, each with its own checks. It first builds the layouts one after
 # the other, each at the layout tool's pinned thread count (release 1.0 and its fill, release 1.2, release 1.3,
-# release 1.4 and the ECO of release 1.4.1 on it), then signs them off in two lanes side by side, each on seven of
-# the machine's fifteen cores: releases 1.0, 1.1 and 1.2 (1.0 and 1.1 share build/fde and its hand-off folder), and
-# releases 1.3, 1.4 and 1.4.1. One sign-off run holds about 9 GB of its own besides its tools; three side by side
-# ran out of the machine's 47 GB, two fit. The memory in use is logged every 30 seconds into
+# release 1.4 and the ECO of release 1.4.1 on it, release 1.5), then signs them off in two lanes side by side, each
+# on seven of the machine's fifteen cores: releases 1.0, 1.1, 1.2 and 1.5 (1.0 and 1.1 share build/fde and its
+# hand-off folder), and releases 1.3, 1.4 and 1.4.1. One sign-off run holds about 9 GB of its own besides its
+# tools; three side by side ran out of the machine's 47 GB, two fit. The memory in use is logged every 30 seconds into
 # build/signoff_lanes/memory.log.
-SIGNOFF_LANES := signoff_1.0_1.1_1.2 signoff_1.3_1.4_1.4.1
+SIGNOFF_LANES := signoff_1.0_1.1_1.2_1.5 signoff_1.3_1.4_1.4.1
 SIGNOFF_LANE_THREADS := 7
 LANE_LOGS := build/signoff_lanes
 
@@ -40,6 +40,7 @@ signoff_builds:
 	$(MAKE) --no-print-directory grade125
 	$(MAKE) --no-print-directory spare
 	$(MAKE) --no-print-directory metal_eco
+	$(MAKE) --no-print-directory compact
 
 signoff:
 	@rm -rf $(LANE_LOGS) && mkdir -p $(LANE_LOGS)
@@ -62,11 +63,12 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every lane passed"
 
-# releases 1.0, 1.1 and 1.2 in turn, and releases 1.3, 1.4 and 1.4.1; each runs even if one before it fails
-signoff_1.0_1.1_1.2:
+# releases 1.0, 1.1, 1.2 and 1.5 in turn, and releases 1.3, 1.4 and 1.4.1; each runs even if one before it fails
+signoff_1.0_1.1_1.2_1.5:
 	@status=0; $(MAKE) --no-print-directory signoff_final || status=1; \
 	$(MAKE) --no-print-directory filled_signoff || status=1; \
-	$(MAKE) --no-print-directory lowpower_signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory lowpower_signoff || status=1; \
+	$(MAKE) --no-print-directory compact_signoff || status=1; exit $$status
 
 signoff_1.3_1.4_1.4.1:
 	@status=0; $(MAKE) --no-print-directory grade125_signoff || status=1; \
@@ -75,7 +77,8 @@ signoff_1.3_1.4_1.4.1:
 
 .PHONY: help ci model_check cases_check function layout_ci equiv early signoff lowpower lowpower_function \
 	lowpower_signoff grade125 grade125_function grade125_signoff handoff handoff_1.4 handoff_1.3 handoff_1.2 handoff_1.1 signoff_1.0 \
-	signoff_1.0_1.1_1.2 signoff_1.3_1.4_1.4.1 signoff_builds spare spare_signoff metal_eco_rtl metal_eco metal_eco_signoff
+	signoff_1.0_1.1_1.2_1.5 signoff_1.3_1.4_1.4.1 signoff_builds spare spare_signoff metal_eco_rtl metal_eco metal_eco_signoff \
+	compact compact_signoff handoff_1.5
 
 help:
 	@echo "make ci            the project's test command (what CI runs)"
@@ -89,6 +92,8 @@ help:
 	@echo "make spare         release 1.4, release 1.3 with spare cell islands, with its fill, in build/fde-spare"
 	@echo "make metal_eco     release 1.4.1, the metal-only ECO on the routed release 1.4, with its fill, in"
 	@echo "                   build/fde-metal-eco"
+	@echo "make compact       release 1.5, the compact derivative of release 1.4.1, with its fill, in build/fde-compact"
+	@echo "make handoff_1.5   the hand-off views of release 1.5 into build/fde-compact/handoff, as for release 1.4.1"
 	@echo "make handoff       the hand-off views of release 1.4.1 into build/fde-metal-eco/handoff: the filled"
 	@echo "                   layout and our own extraction of it, because the sign-off extraction leaves the fill out,"
 	@echo "                   with the constraints of both clock periods"
@@ -182,3 +187,14 @@ metal_eco:
 metal_eco_signoff:
 	$(MAKE) --no-print-directory FDE_BUILD=$(METAL_ECO_BUILD) synth
 	$(MAKE) --no-print-directory FDE_BUILD=$(METAL_ECO_BUILD) filled_signoff
+
+# release 1.5, the compact derivative: release 1.4.1's RTL synthesized afresh and laid out in a shorter outline
+
+compact:
+	$(MAKE) --no-print-directory FDE_BUILD=$(COMPACT_BUILD) filled filled_extraction
+
+compact_signoff:
+	$(MAKE) --no-print-directory FDE_BUILD=$(COMPACT_BUILD) filled_signoff
+
+handoff_1.5:
+	$(MAKE) --no-print-directory FDE_BUILD=$(COMPACT_BUILD) handoff_filled

@@ -1225,6 +1225,142 @@ The slacks are read with the layout's own extraction. The frozen check of the re
 no cell added, moved, resized or removed against the filled release 1.4 layout, and five nets rerouted (run 25). Releases 1.4 and 1.4.1 each get the hand-off views, and ``make handoff`` builds those of release 1.4.1.
 
 
+Release 1.5: the compact derivative
+===================================
+
+Release 1.5 is release 1.4.1 in a shorter outline, for a chip that wants the column of three copies about 1 mm
+shorter. It keeps the function, the RTL of release 1.4.1 (the release 1.2 patches and the ECO patch, synthesized
+afresh), the clock at 8.00 ns, the eight macros with their columns, orientations and pin edges, the north and south
+pins, the spare islands and the testbench. Its outline, west pins and feed points change, so it does not replace
+release 1.4.1 in a chip that is already floorplanned around that one (integration notes, Releases). It is built in
+``build/fde-compact`` (``flow/compact.mk``, ``flow/compact.tcl``) and signed off by ``signoff/fde-compact.toml``
+against the limits of release 1.3 with a die area of at most 3,100,000 um2, at most 70.5 mW and the workload in
+exactly 151,657 cycles.
+
+The 65% rule
+------------
+
+The derivative keeps the die width of 1,903.20 um, which the macro columns and channels set, and takes its height
+from its own utilization rule: the core gets the fewest whole rows at which the standard cells and macros of the
+synthesized netlist fill at most 65% of the core without its notch. The notch stays 400 um deep and 480 um tall in
+the middle of the east edge, so its rows in the core follow the die's middle. The floorplan stage applies the rule
+(``flow/outline.tcl``) and prints each figure, and the floorplan check applies it again to the placed layout. The
+die area limit of 3,100,000 um2 leaves three rows at this width above what the rule gives for release 1.5's
+netlist, for a slightly larger fresh netlist or a deeper south channel.
+
+======================================= ================================================ ==================
+Item                                    Arithmetic                                       Result
+======================================= ================================================ ==================
+cell area                               synthesis of release 1.5, before the scan swap   0.7541 mm2
+SRAM area                               as release 1.0                                   1.1012 mm2
+core needed                             (0.7541 + 1.1012) / 0.65                         2.8543 mm2
+core width on the site grid             3,957 sites of 0.48 um, as release 1.0           1,899.36 um
+core rows                               fewest whole rows of 3.78 um with a core of at   425 rows,
+                                        least 2.8543 mm2 once the notch is cut           1,606.50 um
+die                                     core plus 1.92 um east and west and 3.78 um      1,903.20 x
+                                        north and south                                  1,614.06 um
+die area                                1,903.20 x 1,614.06                              3,071,879 um2
+notch                                   x from 1,903.20 - 400, y from 1,614.06 / 2 - 240 x 1,503.20 to
+                                                                                         1,903.20,
+                                                                                         y 567.03 to
+                                                                                         1,047.03
+core notch on the site and row grid     x from 1,500.96, y 563.22 to 1,050.84, 129 rows  400.32 x 487.62 um
+utilization                             1.8553 / (1.89936 x 1.60650 - 0.40032 x 0.48762) 0.650
+======================================= ================================================ ==================
+
+With release 1.4's netlist (1.8568 mm2 of cells and macros) the rule gives 426 rows. At 425 rows the die's middle
+falls on a row edge, and the notch takes 129 rows of the core rather than 130.
+
+Outline and channels
+--------------------
+
+The macros keep their columns, their x and their orientation. Rows 2 and 3 keep their places above the 60 um south
+channel, and rows 0 and 1 close up under the 90 um north channel, which the node store buses need (run 08). The
+central band shrinks from 996 to 648 um.
+
+=========================== ===================== ============================
+Region                      y                     Height (um)
+=========================== ===================== ============================
+core margin                 0 to 3.78             3.78
+south channel               3.78 to 64.26         60.48 (16 rows)
+rows 3 and 2                64.26 to 467.28       2 x 191.34 + 20.34
+central band                467.28 to 1,115.10    647.82
+rows 1 and 0                1,115.10 to 1,518.12  2 x 191.34 + 20.34
+north channel               1,518.12 to 1,610.28  92.16
+core margin                 1,610.28 to 1,614.06  3.78
+=========================== ===================== ============================
+
+The band's middle (791.19 um) lies 16 um south of the notch's (807.03 um). Between the top of the capture strips
+of banks 2 and 3 (507.52 um) and the core notch there are 55.7 um of rows, and between the core notch and the
+bottom of the strips of banks 0 and 1 (1,074.86 um) only 24.02 um, about six rows. The read data of bank 1 turns
+west there, beside its strip. The global route of run 28 found no overflow in those rows, so the south channel kept
+its depth.
+
+Placement
+---------
+
+The free rows shrink from about 2.24 to 1.58 mm2 while the cells stay, so the placed cells fill about 61% of them on
+average, against 43% in release 1.4. Placement's target density rises from 0.62 to 0.72, which lets the band's
+logic stay dense beside the lanes and banks. At that density the placer spread the cells over every free row,
+including the channels where the SRAM buses run, and the global route overflowed there. Partial placement
+blockages hold global placement to lower densities in four places and are removed before legalization
+(``flow/channels.tcl``):
+
+================================================= ============= =================================
+Rows                                              Density       Release 1.4 (no blockage)
+================================================= ============= =================================
+north channel, above the node store strips        10%           12%
+south channel, below the leaf store and track     25%           26%
+table strips
+centre channel, south of the band                 35%           47%
+pocket between the track table and bank 3         25%           unbounded
+================================================= ============= =================================
+
+The pocket between the track table and bank 3 reaches the band only through the centre channel and the 10 um east
+of bank 3. Without its blockage the placer put half of tree lane 2 there. Fences for units by the data flow
+(the lanes in and above the band) were tried and refused by the placer, because each fence takes its area out of
+the rest of the core (run 28). The band then holds 0.74 of its rows after repair and the tree, and the floorplan
+check bounds it at 0.78 once placed.
+
+Scan enable and hold
+--------------------
+
+In release 1.4 some scan enable pins hung on the ``scan_en`` port buffer's own net, with the earliest arrival in the
+block, and hold repair ran with ``scan_en`` held low only, which left shift hold at +0.018 ns at the fast corner.
+In release 1.5 the port buffer drives one root buffer (``sg13g2_buf_16``), and the fan-out tree that repair builds
+hangs below it, so every scan enable pin is at least two buffers from the pin. Hold is repaired after the tree,
+after the global route and in the routed ECO, first with ``scan_en`` held low and then with it free, which also
+times every path of the shift mode (``flow/shift_hold.tcl``). The aim is at least +0.05 ns of hold in both modes at
+the fast corner, with the fill grounded.
+
+Power grid and feed points
+--------------------------
+
+The grid keeps its layers, widths and pitches and is built by query on the new outline. The IR-drop run's feed
+points keep the rule of release 1.0 (integration notes, Power): VDD where a chip TopMetal2 strap at y = 100 + 200k
+um crosses a block TopMetal1 VDD strap, VSS at y = 200 + 200k um, both below the die top and never in the notch.
+Release 1.5's design description holds them, written from the layout's straps by ``make feed_points``
+(``scripts/feed_points.py``): 190 VDD points (k = 0 to 7) and 185 VSS points (k = 0 to 7). The own check
+``feed_points_check`` holds the committed description to the straps of the final layout.
+
+Spare islands
+-------------
+
+The islands follow release 1.4's rule on the new rows: every other point of a 200 um grid, plus an island wherever
+a row point is more than 220 um from every island. The shorter core takes 32 grid islands, and the north, south and
+link channels keep their length and need 22 added islands, so 54 in all (864 cells). No row point is farther than
+203.9 um from an island. The 65% rule counts the synthesized netlist without them.
+
+Checks of the outline
+---------------------
+
+Every own check of release 1.4 runs on release 1.5 and takes the outline from the layout. The floorplan check takes
+the core notch from the die and the rows, applies the 65% rule within half a point, and bounds the band's density
+and the placed utilization by the band's bound. The seam DRC takes the die height from the GDS boundary. The abutment
+times two copies joined pin to pin, which the height does not change. Each changed check has a bad input of the compact height that it
+must fail on (``check_floorplan_compact_bad``, ``seam_drc_compact_bad``, ``feed_points_bad``).
+
+
 Verification
 ============
 
