@@ -32,12 +32,22 @@ models. The frozen check of its sign-off holds the ports, the pins, their order 
 1.4 layout, and the ECO changes only nets inside the block. Its base layers are those of release 1.4, so a chip that
 carries release 1.4 moves to release 1.4.1 with new metal and via masks alone.
 
+Release 1.5 is release 1.4.1 in a shorter outline (Alchiba-FDE specification, section Release 1.5: the compact
+derivative). It has the same function, RTL, clock of 8.00 ns, ports, timing arcs and budgets, and its north and
+south pins keep the x offsets, layers and order of release 1.4.1, so copies abut as before. The die is 347.76 um
+shorter (1,903.20 x 1,614.06 um), so the column of three copies is 1,043.28 um shorter, and with the die the notch,
+the west pins, the clock's mean arrival and the IR-drop feed points move. Release 1.5 is therefore not a drop-in
+replacement for release 1.4.1: a chip that is already floorplanned around release 1.4.1 keeps it, and a chip that
+is floorplanned afresh, or wants the column shorter, places release 1.5 with its own abstract, views and feed
+points.
+
 
 The column
 ==========
 
 All three copies are placed in the same orientation (R0) at the same x, one die height apart. The die is 1,903.20 x
-1,961.82 um, fixed at RTL freeze. The south edge of one copy is then the north edge of the next, and each north pin
+1,961.82 um, fixed at RTL freeze, and 1,903.20 x 1,614.06 um in release 1.5, whose column is then 4,842.18 um tall
+against 5,885.46 um. The south edge of one copy is then the north edge of the next, and each north pin
 meets its partner on the same layer at the same x offset. The pin table (Alchiba-FDE pin table) gives every pin
 with its side, offset along that side and layer, as the final layout places it.
 

@@ -27,7 +27,8 @@ $(FDE_FINAL)/fde.gds: $(FDE_BUILD)/final.odb
 $(FILL_BUILD)/inputs.sum: $(FILL_START) FORCE
 	@mkdir -p $(FILL_BUILD)/logs
 	$(call sums,$(FILL_START) eco/fill.mk eco/fill_input.py eco/fill_metal.py eco/fill_front.py eco/fill_collect.py \
-		eco/fill_gds.py eco/fill_keepouts.py eco/fill_db.tcl eco/fill_extract.tcl eco/fill_corners.py flow/gds.py tools/eco.mk)
+		eco/fill_gds.py eco/fill_keepouts.py eco/fill_db.tcl eco/fill_extract.tcl eco/fill_corners.py flow/gds.py tools/eco.mk \
+		$(FDE_RELEASE_FILES))
 
 # Clock wires keep this far from metal fill on their own layer, in um. With fill at the kit's 0.42 um the clock
 # insertion delay grew by 180 ps and the port registers spread to 88 of their 100 ps at the typical corner; 2 um
@@ -52,13 +53,15 @@ $(FILL_BUILD)/kit.gds: $(FILL_BUILD)/inputs.sum
 		-r $(FILL_KIT)/tech/scripts/filler.py -rd output_file=kit.gds -rd no_activ -rd no_metal marked.gds \
 		> logs/kit.log 2>&1 || { rm -f kit.gds; exit 1; }
 
-# Metal1 to Metal5, a layer a process
+# Metal1 to Metal5, a layer a process. FILL_DENSE names layers filled to the most that the rules allow in place of
+# tiles (release 1.5).
 FILL_METALS := Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_DENSE ?=
 
 $(FILL_BUILD)/metal.txt: $(FILL_BUILD)/keepouts.txt
 	for layer in $(FILL_METALS); do \
 		( $(PYTHON_FILL) eco/fill_metal.py --gds $(FDE_FINAL)/fde.gds --def $(FDE_FINAL)/fde.def \
-			--margin $(FILL_MARGIN_METAL) --keepouts $< --layer $$layer --out $(FILL_BUILD)/$$layer.txt \
+			--margin $(FILL_MARGIN_METAL) --keepouts $< --layer $$layer $(FILL_DENSE:%=--dense %) --out $(FILL_BUILD)/$$layer.txt \
 			> $(FILL_BUILD)/logs/$$layer.log 2>&1; echo $$? > $(FILL_BUILD)/logs/$$layer.status ) & \
 	done; wait
 	for layer in $(FILL_METALS); do \

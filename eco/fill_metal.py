@@ -23,6 +23,9 @@ GRID = 5
 # no 800 um window comes near the kit's 75% local limit (MnFil.k).
 SQUARE_SPACE = {"Metal5": 1.2}
 TILES = [(3.0, 3.0, None), (3.0, 1.0, SPACE), (2.0, 1.0, SPACE), (1.0, 1.0, SPACE)]
+# dense fill (--dense): the kit's fill width of 1 to 5 um (MnFil.a1, MnFil.a2)
+MIN_WIDTH = 1.0
+MAX_WIDTH = 5.0
 
 
 def um(value):
@@ -35,6 +38,23 @@ def fill_cell(layout, name, layer, width, height):
     return cell
 
 
+def dense_fill(top, target, allowed):
+    """Fills the allowed region itself, cut into pieces of at most MAX_WIDTH by lines SPACE wide, and keeps only
+    what is at least MIN_WIDTH wide. Release 1.5 fills Metal2 and Metal3 so: its 800 um windows around the notch
+    hold the empty notch and parts of two SRAMs, and the tiles left Metal2 at 21.8% there against the kit's 25%."""
+    half = um(MIN_WIDTH) // 2
+    box = allowed.bbox()
+    cuts = db.Region()
+    pitch = um(MAX_WIDTH - SPACE) + um(SPACE)
+    for x in range(box.left - box.left % GRID, box.right, pitch):
+        cuts.insert(db.Box(x, box.bottom, x + um(SPACE), box.top))
+    for y in range(box.bottom - box.bottom % GRID, box.top, pitch):
+        cuts.insert(db.Box(box.left, y, box.right, y + um(SPACE)))
+    pieces = (allowed.sized(-half).sized(half) - cuts).sized(-half).sized(half)
+    for piece in pieces.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids).each():
+        top.shapes(target).insert(piece)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -44,6 +64,7 @@ def main():
     parser.add_argument("--keepouts", help="file of 'LAYER x1 y1 x2 y2' lines in um")
     parser.add_argument("--layer", action="append", help="only these layers")
     parser.add_argument("--out", required=True, help="fill boxes, 'LAYER x1 y1 x2 y2' in nm a line")
+    parser.add_argument("--dense", action="append", default=[], help="layers filled to the most that the rules allow")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -77,10 +98,12 @@ def main():
             allowed -= srams
         allowed -= keepouts.get(name, db.Region())
 
-        # Each size is placed from several origins in turn, and the next size fills what is left.
         target = layout.layer(number, 22)
+        if name in args.dense:
+            dense_fill(top, target, allowed)
+        # Each size is placed from several origins in turn, and the next size fills what is left.
         free = allowed
-        for size, (length, width, space) in enumerate(TILES):
+        for size, (length, width, space) in enumerate(TILES if name not in args.dense else []):
             space = space or SQUARE_SPACE.get(name, 0.6)
             along_x = along == "x"
             cell = fill_cell(layout, f"{name}_fill_{size}", target,
@@ -103,6 +126,8 @@ def main():
 
         count = 0
         area = 0
+        if name in args.dense:
+            placed = placed.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids)
         for shape in placed.each():
             box = shape.bbox()
             if not shape.is_box() or any(value % GRID for value in (box.left, box.bottom, box.right, box.top)):

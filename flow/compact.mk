@@ -13,7 +13,14 @@ FILLED_RELEASE := 1.5
 FILLED_SIGNOFF_CONFIG := signoff/fde-compact.toml
 FILLED_SIGNOFF_NAME := fde-compact
 FILLED_CHECK_BUILD := build/checks_1.5
-FILLED_EXTRA_CHECKS := sdc_grade spare_reach compact_gate_activity feed_points_check
+FILLED_EXTRA_CHECKS := sdc_grade spare_reach compact_gate_activity feed_points_check compare_pins
+
+# Metal2 and Metal3 are filled densely (eco/fill_metal.py): the 800 um windows around the notch hold the empty notch
+# and parts of two SRAMs, and the tiles left them at 21.8% and 24.4% against the kit's 25% (run 29).
+FILL_DENSE := Metal2 Metal3
+
+# The own checks add the feed points of the design description and the pins against release 1.4.1's filled DEF,
+# which make signoff builds first.
 
 # the oldest-entry gate's enable, known in every cycle of the workload on the final netlist, as in release 1.4.1
 GATE_KNOWN := u_track_table.u_oldest_gate*

@@ -28,3 +28,37 @@ DENSITY_DEF ?= $(FDE_BUILD)/global.def
 density_map:
 	$(call need,$(DENSITY_DEF))
 	python3 scripts/density_map.py --def $(DENSITY_DEF) --png $(basename $(DENSITY_DEF))_density.png
+
+# The pins of release 1.5 against those of release 1.4.1: north and south pins kept, west pins in order with the
+# clock at the middle, none facing the notch
+.PHONY: compare_pins compare_pins_self_test
+PINS_BASE ?= build/fde-metal-eco/filled/fde.def
+
+compare_pins:
+	$(call need,$(PINS_BASE) $(COMPACT_BUILD)/filled/fde.def)
+	python3 scripts/compare_pins.py --base $(PINS_BASE) --derived $(COMPACT_BUILD)/filled/fde.def
+
+# The bad derivative has a north and a south pin moved, the clock off the middle and a pin on the east edge.
+compare_pins_self_test:
+	python3 scripts/compare_pins.py --base $(CHECK_CASES)/compare_pins_bad/base.def \
+		--derived $(CHECK_CASES)/compare_pins_bad/derived.def --expect $(CHECK_CASES)/compare_pins_bad/expected_misses.txt
+
+OWN_SELF_TESTS += compare_pins_self_test
+
+# The layout's outline, rows, densities and global route use as figures for the tables of the run records.
+# LAYOUT_BUILD is the folder of the stages that made the layout (release 1.4's for release 1.4.1).
+.PHONY: layout_figures release_table_1.5
+LAYOUT_BUILD ?= $(if $(FDE_ECO_BASE),$(FDE_ECO_BASE),$(FDE_BUILD))
+
+layout_figures:
+	$(call need,$(CHECK_DEF) $(LAYOUT_BUILD)/reports/floorplan/floorplan.txt $(LAYOUT_BUILD)/logs/groute.log)
+	python3 scripts/layout_figures.py --def $(CHECK_DEF) --build $(LAYOUT_BUILD)
+
+# Release 1.4.1 against release 1.5, from the reports that make signoff leaves, with the layout figures of each
+release_table_1.5:
+	$(MAKE) --no-print-directory layout_figures FDE_BUILD=build/fde-metal-eco > build/checks_1.4.1/layout_figures.log
+	$(MAKE) --no-print-directory layout_figures FDE_BUILD=$(COMPACT_BUILD) > build/checks_1.5/layout_figures.log
+	python3 scripts/compare_releases.py --spare --layout \
+		--release "1.4.1" build/signoff/fde-metal-eco/report.json build/checks_1.4.1 build/fde-metal-eco/final/fde.v \
+		--release "1.5" build/signoff/fde-compact/report.json build/checks_1.5 build/fde-compact/final/fde.v \
+		--out build/release_table_1.5.rst

@@ -69,6 +69,21 @@ SPARE_ROWS = [
     ("Frozen check: cells moved", "signoff", "cells_moved", 1, "{:.0f}"),
     ("Frozen check: nets rerouted", "signoff", "nets_rerouted", 1, "{:,.0f}"),
 ]
+# with --layout: the outline, densities and global route of scripts/layout_figures.py
+LAYOUT_ROWS = [
+    ("Die (um)", "own", "layout_figures:die_height_um", 1, "1,903.20 x {:,.2f}"),
+    ("Die area (um2)", "own", "layout_figures:die_area_um2", 1, "{:,.0f}"),
+    ("Core rows", "own", "layout_figures:core_rows", 1, "{:.0f}"),
+    ("Utilization at the start", "own", "layout_figures:start_utilization", 100, "{:.1f}%"),
+    ("Cell density, central band, final", "own", "layout_figures:density_band", 1, "{:.3f}"),
+    ("Cell density, all rows, final", "own", "layout_figures:density_core", 1, "{:.3f}"),
+    ("Global route, tracks used", "own", "layout_figures:groute_usage_total_pct", 1, "{:.1f}%"),
+    ("  Metal2", "own", "layout_figures:groute_usage_metal2_pct", 1, "{:.1f}%"),
+    ("  Metal3", "own", "layout_figures:groute_usage_metal3_pct", 1, "{:.1f}%"),
+    ("  Metal4", "own", "layout_figures:groute_usage_metal4_pct", 1, "{:.1f}%"),
+    ("  Metal5", "own", "layout_figures:groute_usage_metal5_pct", 1, "{:.1f}%"),
+    ("Global route overflow (tracks)", "own", "layout_figures:groute_overflow", 1, "{:.0f}"),
+]
 KINDS = [("buffers", r"^sg13g2_buf_"), ("inverters", r"^sg13g2_inv_"), ("delay cells", r"^sg13g2_dlygate"),
          ("clock gates", r"^sg13g2_s?lgcp"), ("flip-flops", r"^sg13g2_s?df"), ("antenna diodes", r"^sg13g2_antenna")]
 
@@ -109,6 +124,7 @@ def main():
     parser.add_argument("--release", nargs=4, action="append", required=True,
                         metavar=("NAME", "REPORT", "CHECKS", "NETLIST"))
     parser.add_argument("--spare", action="store_true", help="add the spare islands and the frozen check")
+    parser.add_argument("--layout", action="store_true", help="add the outline, densities and global route")
     parser.add_argument("--out")
     args = parser.parse_args()
     columns = []
@@ -116,7 +132,7 @@ def main():
         figures = json.load(open(report))["figures"]
         columns.append((name, figures, own_figures(checks), cell_kinds(netlist)))
     rows = []
-    for label, source, key, scale, form in ROWS + (SPARE_ROWS if args.spare else []):
+    for label, source, key, scale, form in (LAYOUT_ROWS if args.layout else []) + ROWS + (SPARE_ROWS if args.spare else []):
         values = []
         for name, figures, own, _ in columns:
             table = figures if source == "signoff" else own

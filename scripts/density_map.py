@@ -2,10 +2,12 @@
 """Cell density of a placed DEF of fde in square bins: the standard cells' area in each bin over the area of the
 rows in it. Prints the figures over the central band (from the top of the second macro row's halo to the bottom
 of the third's), over the rest and over the whole core, and draws the map as a PNG: black where no row is, grey
-to white up to the scale's top, red above it, the band's edges in blue."""
+to white up to the scale's top, red above it, the band's edges in blue. Given the router's congestion report, it
+marks each bin that holds an edge short of tracks in yellow, and counts the tracks short in each part."""
 import argparse
 import glob
 import os
+import re
 import struct
 import sys
 import zlib
@@ -34,6 +36,7 @@ def main():
     parser.add_argument("--scale", type=float, default=0.9, help="density shown as white")
     parser.add_argument("--png", help="the map")
     parser.add_argument("--pixels", type=int, default=4, help="pixels a bin")
+    parser.add_argument("--congestion", help="the global router's congestion report")
     args = parser.parse_args()
     views = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sizes = read_sizes(glob.glob(os.path.join(views, "*.lef")))
@@ -94,6 +97,18 @@ def main():
         print(f"FIGURE density_{key} {cells / free if free else 0:.3f} cells {cells:.0f} um2 rows {free:.0f} um2 "
               f"fullest bin {peak:.3f}")
 
+    short = {}
+    if args.congestion:
+        entry = re.compile(r"congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+        parts = {"band": 0, "outside": 0}
+        for tracks, x0, y0, x1, y1 in entry.findall(open(args.congestion).read()):
+            x, y = (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2
+            key = (int(x // args.bin), int(y // args.bin))
+            short[key] = short.get(key, 0) + int(tracks)
+            parts["band" if band[0] <= y <= band[1] else "outside"] += int(tracks)
+        print(f"FIGURE overflow_band {parts['band']} overflow_outside {parts['outside']} tracks short, "
+              f"{len(short)} bins")
+
     if args.png:
         p = args.pixels
         pixels = bytearray(columns * p * rows * p * 3)
@@ -109,6 +124,8 @@ def main():
                     else:
                         g = int(60 + 195 * d / args.scale)
                         colour = (g, g, g)
+                if (bx, by) in short:
+                    colour = (250, 200, 0)
                 edge = any(abs((by + 0.5) * args.bin - y) < args.bin / 2 for y in band)
                 if edge and bx % 2 == 0:
                     colour = (40, 90, 230)
