@@ -391,3 +391,90 @@ and all of them are fixed in the plan. Runs 23 to 25 are in ``runs/``.
      - ``spare_<island>_<kind>_<index>``
      - the ECO stage finds its cell by name (``spare_9_and2_0``, run 25), and the spare reach check reads every
        island by the pattern
+
+Review of the release 1.5 plan
+==============================
+
+Rows U1 to U9 come from the review of the release 1.5 plan (the compact derivative) and its locked limits, made in
+one pass against the requirements, the plan, the flow's floorplan, macro, spare and power scripts, the run records
+of releases 1.4 and 1.4.1 and the SRAM abstracts. U1 was serious and was fixed in the plan and the limits before
+the release was laid out. The others are risks and minor faults, all fixed in the plan. Runs 28 and 29 are in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 28 7 24 19
+
+   * - Row
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The die area goal left no row of allowance.
+     - The 65% rule rounds the core up to whole rows, and a goal of 3,080,000 um2 would fail on a fresh netlist
+       about 0.5% larger, or on any deeper channel.
+     - serious
+     - The goal is at most 3,100,000 um2, two rows above the plan's 426 at this width.
+     - the die area goal of ``signoff/fde-compact.toml`` (3,071,879 um2, run 29); the floorplan report of release
+       1.5 (425 rows for its fresh netlist, 65.0%)
+   * - U2
+     - Ten rows above the notch would cost the north channel.
+     - Centring the band on the notch needs rows 0 and 1 moved north by four rows, which cuts the north channel
+       from 92 to 77 um, where run 08 needed about 169 tracks in its tightest gcell.
+     - risk
+     - The north channel keeps 90 um. The six rows above the notch are read in the global route, and a deeper
+       south channel is allowed only within the goal's allowance.
+     - run 28: no edge short of tracks in the 24.02 um above the notch in any trial, none in the north channel
+       in the released placement
+   * - U3
+     - The IR check's feed points fit only the old die.
+     - The shared design description puts VDD at y = 1,700 and VSS at y = 1,800 um, above a 1,614 um die, and some
+       points fall in the moved notch.
+     - risk
+     - Release 1.5 has its own design description, with feed points written from its straps by
+       ``make feed_points``, and the integration notes give the rule.
+     - sign-off ir of release 1.5 (0.124% of drop, run 29); own check ``feed_points_check`` and its bad case
+   * - U4
+     - The floorplan check's placed bound fails at the planned density.
+     - It holds placed utilization to 0.70, and the placed cells and macros over the compact core give 0.72.
+     - risk
+     - Release 1.5 gets its own bounds: 65% at the start within half a point, and the band's density bound (0.78)
+       for the band and for the placed utilization over all rows.
+     - own check ``utilization`` of release 1.5 (0.650 at the start, placed 0.724 of at most 0.817, band 0.739 of
+       at most 0.78) and the bad case ``check_floorplan_compact_bad``
+   * - U5
+     - The island count was too low.
+     - The shorter core has about 39 grid islands, and the channels keep their length and their added islands, so
+       about 55, not 45 to 50.
+     - minor
+     - Figures corrected.
+     - own check ``spare_reach`` of release 1.5: 54 islands (32 on the grid, 22 added), 864 cells, every kind
+       within 216.7 um
+   * - U6
+     - The notch rows move.
+     - The die's middle moves with the height, so a fixed notch allowance in a check no longer matches the
+       floorplan's core area.
+     - minor
+     - The floorplan check takes the core notch from the layout's die and rows.
+     - own check ``utilization`` of release 1.5: a core notch of 129 rows and 2,856,118 um2 of core, as the
+       floorplan stage reports
+   * - U7
+     - The seam check assumed the old height.
+     - The seam DRC joined two copies 1,961.82 um apart unless told otherwise.
+     - minor
+     - The seam DRC takes the die height from the GDS boundary.
+     - own check ``seam_drc`` of release 1.5 (no marker at 1,614.06 um) and the bad case ``seam_drc_compact_bad``
+   * - U8
+     - The limits' wording.
+     - The requirements fix 53% at the start, and the compact limits read as the specification's.
+     - minor
+     - The specification has a section for the derivative with its 65% rule, which the limits then state.
+     - Alchiba-FDE specification, section Release 1.5: the compact derivative
+   * - U9
+     - The block's share of the drop.
+     - The limits keep 3% per rail, while the integration notes give the block 2%.
+     - minor
+     - The limits keep 3%, as the requirements set it, and the 2% share stays a figure that the run records give.
+     - sign-off ir of release 1.5: 0.124% of the supply, under both
