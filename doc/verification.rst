@@ -423,3 +423,29 @@ What was not run:
   testbench, so the sign-off's coverage and mutants do not count it either.
 - track_reset on a netlist. ``make metal_eco_bench`` runs on the RTL alone.
 - An ECO that takes a spare flop into use, so the scan and reset rules of a used spare flop have not been exercised.
+
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4.1's RTL and testbench, so the function checks of the sign-off run on the same patched
+RTL, with a fresh synthesis as the reference of equivalence. What is new is the outline, and every own check of
+release 1.4 runs on it with the outline taken from the layout. Four checks are new or changed, each with a bad input
+of the compact height:
+
+============================== ======================================================= ===========================
+Check                          What it holds                                            Bad input
+============================== ======================================================= ===========================
+``utilization``                the 65% rule within half a point, the band's density    ``check_floorplan_compact_bad``
+                               and the placed utilization within the band's bound,
+                               the core notch from the die and rows
+``seam_drc``                   the kit's deck across two copies abutted at the die      ``seam_drc_compact_bad``
+                               height of the GDS boundary
+``feed_points_check``          the design description's feed points against the        ``feed_points_bad``
+                               straps of the final layout
+``compare_pins``               north and south pins as release 1.4.1's, west pins in    ``compare_pins_bad``
+                               order, the clock at the middle, none facing the notch
+============================== ======================================================= ===========================
+
+The hold in scan shift, which release 1.4 left at +0.018 ns, is now repaired in the layout with the scan enable
+free, and the sign-off run and the own slack check time it in the shift mode at every corner. The scan enable's
+tree was not simulated apart from the scan shift check, which shifts every chain through it.

@@ -40,8 +40,9 @@ def fill_cell(layout, name, layer, width, height):
 
 def dense_fill(top, target, allowed):
     """Fills the allowed region itself, cut into pieces of at most MAX_WIDTH by lines SPACE wide, and keeps only
-    what is at least MIN_WIDTH wide. Release 1.5 fills Metal2 and Metal3 so: its 800 um windows around the notch
-    hold the empty notch and parts of two SRAMs, and the tiles left Metal2 at 21.8% there against the kit's 25%."""
+    pieces that are at least MIN_WIDTH wide and SPACE from each other everywhere, notches included. Release 1.5 fills
+    Metal2 and Metal3 so: its 800 um windows around the notch hold the empty notch and parts of two SRAMs, and the
+    tiles left them at 21.8% and 24.4% against the kit's 25%."""
     half = um(MIN_WIDTH) // 2
     box = allowed.bbox()
     cuts = db.Region()
@@ -51,8 +52,19 @@ def dense_fill(top, target, allowed):
     for y in range(box.bottom - box.bottom % GRID, box.top, pitch):
         cuts.insert(db.Box(box.left, y, box.right, y + um(SPACE)))
     pieces = (allowed.sized(-half).sized(half) - cuts).sized(-half).sized(half)
-    for piece in pieces.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids).each():
-        top.shapes(target).insert(piece)
+    # Where a piece is too narrow at a corner or comes too close to itself or another, the place is cut away and
+    # the rest opened again, and what still breaks a rule is dropped whole.
+    kept = pieces
+    for _ in range(5):
+        faults = kept.width_check(um(MIN_WIDTH)).polygons(1) + kept.space_check(um(SPACE)).polygons(1)
+        if faults.is_empty():
+            break
+        cut = db.Region([db.Box(b.left - b.left % GRID, b.bottom - b.bottom % GRID, b.right + (-b.right) % GRID,
+                                b.top + (-b.top) % GRID) for b in (polygon.bbox() for polygon in faults.each())])
+        kept = (kept - cut).sized(-half).sized(half)
+    faults = kept.width_check(um(MIN_WIDTH)).polygons(1) + kept.space_check(um(SPACE)).polygons(1)
+    kept -= kept.interacting(faults)
+    top.shapes(target).insert(kept.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids))
 
 
 def main():
@@ -99,11 +111,12 @@ def main():
         allowed -= keepouts.get(name, db.Region())
 
         target = layout.layer(number, 22)
+        free = allowed
         if name in args.dense:
             dense_fill(top, target, allowed)
+            free = allowed - db.Region(top.begin_shapes_rec(target)).sized(um(SPACE))
         # Each size is placed from several origins in turn, and the next size fills what is left.
-        free = allowed
-        for size, (length, width, space) in enumerate(TILES if name not in args.dense else []):
+        for size, (length, width, space) in enumerate(TILES):
             space = space or SQUARE_SPACE.get(name, 0.6)
             along_x = along == "x"
             cell = fill_cell(layout, f"{name}_fill_{size}", target,

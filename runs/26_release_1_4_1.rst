@@ -209,5 +209,5 @@ Not run or not checked
 The ``--release`` form of the sign-off command was not run: with the TopMetal2 density minimum open it cannot
 pass. Floating fill, power and drop with the fill, and the column of three copies were not measured. The track
 table's reset and BIST case (``make metal_eco_bench``) runs in CI, not in the sign-off's own bench. The layout
-picture of release 1.4.1 is ``runs/layout.png``, drawn by ``make build/fde-metal-eco/filled/fill.png
+picture of release 1.4.1 is ``runs/26_layout.png``, drawn by ``make build/fde-metal-eco/filled/fill.png
 FDE_BUILD=build/fde-metal-eco`` on run 25's identical layout.

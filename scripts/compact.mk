@@ -62,3 +62,9 @@ release_table_1.5:
 		--release "1.4.1" build/signoff/fde-metal-eco/report.json build/checks_1.4.1 build/fde-metal-eco/final/fde.v \
 		--release "1.5" build/signoff/fde-compact/report.json build/checks_1.5 build/fde-compact/final/fde.v \
 		--out build/release_table_1.5.rst
+
+# the README's picture: release 1.5's filled layout with its macros, notch, cells, spare islands and band
+.PHONY: layout_png
+layout_png:
+	$(call need,$(COMPACT_BUILD)/filled/fde.def)
+	python3 scripts/layout_picture.py --def $(COMPACT_BUILD)/filled/fde.def --png runs/layout.png --width 640
