@@ -156,8 +156,8 @@ Clock
 ``clk`` enters at the middle of the west edge of each copy. The insertion delay from that pin to the block's
 registers and SRAM clock pins is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns. The routed block
 has these figures, timed with the board's driving cell on ``clk``: release 1.0 with the sign-off run's extraction
-(runs 10, 11 and 13), releases 1.1, 1.2 and 1.3 with our own extraction, in which the fill is grounded (runs 13,
-16 and 21):
+(runs 10, 11 and 13), releases 1.1, 1.2, 1.3 and 1.5 with our own extraction, in which the fill is grounded (runs
+13, 16, 21 and 29):
 
 ========= ======= ================= =========================== =====================
 Corner    Release Insertion delay   Mean arrival at registers   Skew over all sinks
@@ -174,6 +174,9 @@ fast      1.2     0.935 ns          0.784 ns                    0.186 ns
 slow      1.3     2.062 ns          1.849 ns                    0.272 ns
 typical   1.3     1.316 ns          1.159 ns                    0.187 ns
 fast      1.3     0.890 ns          0.771 ns                    0.142 ns
+slow      1.5     2.194 ns          1.924 ns                    0.365 ns
+typical   1.5     1.392 ns          1.191 ns                    0.271 ns
+fast      1.5     0.960 ns          0.776 ns                    0.235 ns
 ========= ======= ================= =========================== =====================
 
 Release 1.4's tree also clocks the 62 spare flops, from ungated leaves. With the fill grounded its insertion delay is
@@ -224,13 +227,21 @@ each rail every 200 um, VDD at y = 100 + 200k um and VSS at y = 200 + 200k um in
 (k = 0 to 8), connected to every TopMetal1 strap of the same net that they cross. These crossings are the feed
 points of the block's static IR-drop run.
 
+Release 1.5 keeps the rule on its own outline: the straps at y = 100 + 200k um and 200 + 200k um with k = 0 to 7,
+below its die top at 1,614.06 um, on every TopMetal1 strap of the net that passes there. Its notch spans y = 567.03 to
+1,047.03 um, so the straps east of x = 1,503.20 um take no VDD point at 700 and 900 um and no VSS point at 600, 800
+and 1,000 um. That gives 190 VDD and 185 VSS points, which ``signoff/fde-compact.design.toml`` lists (written by
+``make feed_points`` from the layout's straps, and held to them by the own check ``feed_points_check``). A chip whose
+straps cross elsewhere needs a new IR run of the block with its own points.
+
 Static drop is at most 3% per rail over the two levels. The block takes 2% from the feed points to its cells and
 macros, and the chip has 1% from its supply to the feed points. With the assumed feed points the sign-off run of
 release 1.0 (run 11) measured a static drop of 0.152% on VDD and 0.110% on VSS at 78.4 mW on the frame workload at
 the typical corner. The sign-off run of release 1.1 gives the same figures, because its extraction leaves the fill
 out. Release 1.2 draws 62.3 mW on the same workload and corner (run 16), and its static drop is
 0.099% on VDD and 0.056% on VSS. Release 1.3 draws 66.7 mW at 125 MHz (run 21), and its static drop is 0.116% on
-VDD and 0.046% on VSS. The fill adds at most 11.8% to the wire capacitance, so it adds at most 2.4 mW of switching power and raises
+VDD and 0.046% on VSS. Release 1.5 draws 67.7 mW at 125 MHz (run 29), and its worst static drop, at the feed points
+of its own outline, is 0.124%. The fill adds at most 11.8% to the wire capacitance, so it adds at most 2.4 mW of switching power and raises
 the drop by at most 3% of itself (run 12). A chip grid with fewer crossings than assumed needs a new IR run of the
 block with the chip's own feed points.
 
@@ -238,7 +249,8 @@ Outline, keep-outs and layers
 -----------------------------
 
 The die is a rectangle with a notch, 400 um deep and 480 um tall, cut from the middle of its east edge. The
-notch spans x = 1,503.20 to 1,903.20 um and y = 740.91 to 1,220.91 um. The notch is outside the block: it has no rows,
+notch spans x = 1,503.20 to 1,903.20 um and y = 740.91 to 1,220.91 um, and y = 567.03 to 1,047.03 um in release
+1.5. The notch is outside the block: it has no rows,
 wires, straps or fill, and the scaler's line buffer can be placed there. No pin faces the notch or the east edge. The
 abstract LEF describes the notched outline.
 
@@ -337,6 +349,9 @@ fde_func_115.sdc   releases 1.3 to 1.4.1 only: the functional constraints at 8.7
 MANIFEST           the release, the hashes of the DEF, the GDS and every view, the fill by layer, the
                    extraction and the clock figures above
 ================== ===================================================================================
+
+``make handoff_1.5`` writes the same views of release 1.5 into ``build/fde-compact/handoff``, with its abstract of
+the compact outline and the functional constraints at 8.00 and 8.70 ns.
 
 The views check (``make views_check``) holds each Liberty model within 50 ps of the routed block at every pin and
 corner, and the abstract to the GDS. The abutment run (``make abutment``) times two copies of the hand-off netlist

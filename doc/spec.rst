@@ -1351,6 +1351,17 @@ a row point is more than 220 um from every island. The shorter core takes 32 gri
 link channels keep their length and need 22 added islands, so 54 in all (864 cells). No row point is farther than
 203.9 um from an island. The 65% rule counts the synthesized netlist without them.
 
+Fill
+----
+
+Release 1.5 is filled by the fill ECO of release 1.1, but for Metal2 and Metal3. The kit's window rules ask for at
+least 25% of each metal in any 800 um window, and around the compact notch every such window holds the empty notch
+and parts of two SRAMs, whose own Metal2 and Metal3 are sparse. With the tiles of release 1.1 the window at x = 1,100
+to 1,900 um and y = 400 to 1,200 um held 21.8% of Metal2 and 24.4% of Metal3 (run 29). On those two layers the fill
+therefore covers the allowed ground itself, in pieces 1 to 5 um wide cut by 0.45 um lines, with narrow corners and
+close notches cut away, and the tiles fill what is left (``eco/fill_metal.py --dense``). That window then holds 26.0%
+of Metal2, and the block 40.9% of Metal2 and 41.4% of Metal3.
+
 Checks of the outline
 ---------------------
 

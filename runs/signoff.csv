@@ -27,6 +27,20 @@ fde-125,setup_slack_ns,0.466296
 fde-125,synth_cells,42203
 fde-125,timed_endpoints,48467
 fde-125,wire_length_um,4.39458e+06
+fde-compact,bench_cycles,151657
+fde-compact,bench_evals_per_lane_cycle,0.6246
+fde-compact,cell_area_um2,966571
+fde-compact,core_area_um2,3.05132e+06
+fde-compact,die_area_um2,3.07188e+06
+fde-compact,excepted_endpoints,0
+fde-compact,exceptions,1
+fde-compact,hold_slack_ns,0.068082
+fde-compact,period_ns,8
+fde-compact,power_mw,67.7494
+fde-compact,setup_slack_ns,0.39739
+fde-compact,synth_cells,42203
+fde-compact,timed_endpoints,48467
+fde-compact,wire_length_um,4.23289e+06
 fde-filled,bench_cycles,151657
 fde-filled,bench_evals_per_lane_cycle,0.6246
 fde-filled,cell_area_um2,990280

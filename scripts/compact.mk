@@ -54,13 +54,17 @@ layout_figures:
 	$(call need,$(CHECK_DEF) $(LAYOUT_BUILD)/reports/floorplan/floorplan.txt $(LAYOUT_BUILD)/logs/groute.log)
 	python3 scripts/layout_figures.py --def $(CHECK_DEF) --build $(LAYOUT_BUILD)
 
-# Release 1.4.1 against release 1.5, from the reports that make signoff leaves, with the layout figures of each
+# Release 1.4.1 against release 1.5: release 1.4.1's sign-off and own figures from the table of its release run
+# (run 26), whose layouts make metal_eco gives byte for byte, and its layout figures from that build
 release_table_1.5:
-	$(MAKE) --no-print-directory layout_figures FDE_BUILD=build/fde-metal-eco > build/checks_1.4.1/layout_figures.log
-	$(MAKE) --no-print-directory layout_figures FDE_BUILD=$(COMPACT_BUILD) > build/checks_1.5/layout_figures.log
+	@mkdir -p build/checks_1.4.1
+	$(MAKE) --no-print-directory -s layout_figures FDE_BUILD=build/fde-metal-eco CHECK_DEF=build/fde-metal-eco/final/fde.def \
+		> build/checks_1.4.1/layout_figures.log
+	$(MAKE) --no-print-directory -s layout_figures FDE_BUILD=$(COMPACT_BUILD) CHECK_DEF=$(COMPACT_BUILD)/final/fde.def \
+		> build/checks_1.5/layout_figures.log
 	python3 scripts/compare_releases.py --spare --layout \
-		--release "1.4.1" build/signoff/fde-metal-eco/report.json build/checks_1.4.1 build/fde-metal-eco/final/fde.v \
-		--release "1.5" build/signoff/fde-compact/report.json build/checks_1.5 build/fde-compact/final/fde.v \
+		--recorded "1.4.1" runs/26_release_1_4_1.rst build/checks_1.4.1/layout_figures.log \
+		--release "1.5" build/signoff/fde-compact/report.json build/checks_1.5 $(COMPACT_BUILD)/final/fde.v \
 		--out build/release_table_1.5.rst
 
 # the README's picture: release 1.5's filled layout with its macros, notch, cells, spare islands and band

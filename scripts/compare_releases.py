@@ -4,6 +4,9 @@ the cells of the final netlists by kind, as a reStructuredText table.
 
   compare_releases.py --release NAME REPORT_JSON CHECK_FOLDER NETLIST [--release ...] [--out FILE]
 
+--recorded NAME TABLE LAYOUT_LOG takes a release's column from a table that this script wrote for an earlier run
+record, by row label, and its layout figures from the log of scripts/layout_figures.py.
+
 A missing report, figure, check log or netlist fails the table: nothing is left blank.
 """
 import argparse
@@ -123,6 +126,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", nargs=4, action="append", required=True,
                         metavar=("NAME", "REPORT", "CHECKS", "NETLIST"))
+    parser.add_argument("--recorded", nargs=3, metavar=("NAME", "TABLE", "LAYOUT_LOG"),
+                        help="a release from an earlier run record's table, placed first")
     parser.add_argument("--spare", action="store_true", help="add the spare islands and the frozen check")
     parser.add_argument("--layout", action="store_true", help="add the outline, densities and global route")
     parser.add_argument("--out")
@@ -131,6 +136,24 @@ def main():
     for name, report, checks, netlist in args.release:
         figures = json.load(open(report))["figures"]
         columns.append((name, figures, own_figures(checks), cell_kinds(netlist)))
+    recorded = None
+    if args.recorded:
+        name, table, layout_log = args.recorded
+        lines = open(table).read().splitlines()
+        header = next((i for i, line in enumerate(lines) if line.startswith("Figure  ") and name in line.split()), None)
+        if header is None:
+            raise SystemExit(f"compare_releases: {table} has no table with a column {name}")
+        column = lines[header].index(f" {name}") + 1
+        label_width = len(lines[header - 1].split()[0])
+        recorded = {}
+        for line in lines[header + 2:]:
+            if line.startswith("="):
+                break
+            recorded[line[:label_width].rstrip()] = line[column:].split()[0]
+        for line in open(layout_log):
+            match = re.match(r"^FIGURE (\S+) (\S+)$", line.strip())
+            if match:
+                recorded[f"layout_figures:{match.group(1)}"] = float(match.group(2))
     rows = []
     for label, source, key, scale, form in (LAYOUT_ROWS if args.layout else []) + ROWS + (SPARE_ROWS if args.spare else []):
         values = []
@@ -139,10 +162,20 @@ def main():
             if key not in table or table[key] is None:
                 raise SystemExit(f"compare_releases: {name} has no figure {key}")
             values.append(form.format(float(table[key]) * scale))
+        if recorded is not None:
+            if key.startswith("layout_figures:"):
+                if key not in recorded:
+                    raise SystemExit(f"compare_releases: {args.recorded[0]} has no figure {key}")
+                values.insert(0, form.format(float(recorded[key]) * scale))
+            else:
+                if label not in recorded:
+                    raise SystemExit(f"compare_releases: {args.recorded[1]} has no row {label}")
+                values.insert(0, recorded[label])
         rows.append([label] + values)
     for kind, _ in KINDS:
-        rows.append([f"Final netlist: {kind}"] + [f"{counts[kind]:,}" for *_, counts in columns])
-    header = ["Figure"] + [name for name, *_ in columns]
+        rows.append([f"Final netlist: {kind}"] + ([recorded[f"Final netlist: {kind}"]] if recorded is not None else [])
+                    + [f"{counts[kind]:,}" for *_, counts in columns])
+    header = ["Figure"] + ([args.recorded[0]] if recorded is not None else []) + [name for name, *_ in columns]
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
