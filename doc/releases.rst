@@ -7,17 +7,17 @@ signs off all of them from a clean checkout. Each release's layout gives the sam
 checkouts, so that a chip can take any of them again. The table gives the commit of each release and the run that
 released it. The run records are in ``runs/``.
 
-======== ======== ===================== ========================== ======================================================
-Release  Commit   Build folder          Release run                Content
-======== ======== ===================== ========================== ======================================================
-1.0      95706ff  ``build/fde``         runs 10 and 11             the frozen RTL at 115 MHz (8.70 ns), 53% at the start
-1.1      1c72ef7  ``build/fde``         run 13                     release 1.0 with metal and front-end fill, as an ECO
-1.2      176478a  ``build/fde-lowpower`` run 16                    clock gating, 62.3 mW against 78.4 mW
-1.3      5936c32  ``build/fde-125``     run 21                     the 125 MHz grade (8.00 ns) of release 1.2
-1.4      8d6dfcc  ``build/fde-spare``   run 26                     release 1.3 with 62 islands of spare cells
-1.4.1    8d6dfcc  ``build/fde-metal-eco`` run 26                   one logic fix on release 1.4 in metal and vias alone
-1.5      see README ``build/fde-compact`` see README               release 1.4.1 in an outline 347.76 um shorter
-======== ======== ===================== ========================== ======================================================
+=======  =======  =======================  ==========================  =====================================================
+Release  Commit   Build folder             Release run                 Content
+=======  =======  =======================  ==========================  =====================================================
+1.0      95706ff  ``build/fde``            runs 10 and 11              the frozen RTL at 115 MHz (8.70 ns), 53% at the start
+1.1      1c72ef7  ``build/fde``            run 13                      release 1.0 with metal and front-end fill, as an ECO
+1.2      176478a  ``build/fde-lowpower``   run 16                      clock gating, 62.3 mW against 78.4 mW
+1.3      5936c32  ``build/fde-125``        run 21                      the 125 MHz grade (8.00 ns) of release 1.2
+1.4      8d6dfcc  ``build/fde-spare``      run 26                      release 1.3 with 62 islands of spare cells
+1.4.1    8d6dfcc  ``build/fde-metal-eco``  run 26                      one logic fix on release 1.4 in metal and vias alone
+1.5      8ad2209  ``build/fde-compact``    none yet (sign-off run 29)  release 1.4.1 in an outline 347.76 um shorter
+=======  =======  =======================  ==========================  =====================================================
 
 Releases 1.0 and 1.1
 --------------------
@@ -73,4 +73,7 @@ Release 1.5 is release 1.4.1 in an outline of the same width whose height comes 
 and 3,071,879 um2, 17.7% less than release 1.4.1. The north and south pins keep their x offsets, layers and order,
 so a column of three copies gets 1,043.28 um shorter. It is not a drop-in replacement for release 1.4.1, because
 the abstract's height, the west pins and the feed points move (integration notes). Run 28 chose its placement, and
-its sign-off is in the README.
+run 29 signed it off: SIGNOFF OPEN on the TopMetal2 minimum alone, every own check passed, setup +0.397 ns and hold
+in both modes +0.068 ns at the fast corner. It took the fill's window and width rules to get there, which made
+Metal2 and Metal3 of release 1.5 filled densely. The release run of all seven releases from a clean checkout is
+still to come.
