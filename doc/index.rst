@@ -14,3 +14,4 @@ Alchiba-FDE documents
 - `Alchiba-FDE integration notes <integration.rst>`_: what the chip provides around the column, and the hand-off
   views
 - `Alchiba-FDE pin table <pins_table.rst>`_: every pin with its side, offset and layer (generated from the layout)
+- `Alchiba-FDE release history <releases.rst>`_: every release, its commit, build folder and release run
