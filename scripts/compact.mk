@@ -67,6 +67,20 @@ release_table_1.5:
 		--release "1.5" build/signoff/fde-compact/report.json build/checks_1.5 $(COMPACT_BUILD)/final/fde.v \
 		--out build/release_table_1.5.rst
 
+# The same table after make signoff, with both columns from this checkout's own sign-off runs and own checks
+.PHONY: release_table_1.5_signoff
+release_table_1.5_signoff:
+	$(call need,build/signoff/fde-metal-eco/report.json build/signoff/fde-compact/report.json)
+	@mkdir -p build/checks_1.4.1 build/checks_1.5
+	$(MAKE) --no-print-directory -s layout_figures FDE_BUILD=build/fde-metal-eco CHECK_DEF=build/fde-metal-eco/final/fde.def \
+		> build/checks_1.4.1/layout_figures.log
+	$(MAKE) --no-print-directory -s layout_figures FDE_BUILD=$(COMPACT_BUILD) CHECK_DEF=$(COMPACT_BUILD)/final/fde.def \
+		> build/checks_1.5/layout_figures.log
+	python3 scripts/compare_releases.py --spare --layout \
+		--release "1.4.1" build/signoff/fde-metal-eco/report.json build/checks_1.4.1 build/fde-metal-eco/final/fde.v \
+		--release "1.5" build/signoff/fde-compact/report.json build/checks_1.5 $(COMPACT_BUILD)/final/fde.v \
+		--out build/release_table_1.5_signoff.rst
+
 # the README's picture: release 1.5's filled layout with its macros, notch, cells, spare islands and band
 .PHONY: layout_png
 layout_png:
