@@ -8,11 +8,12 @@ the up-link, the reset chain and the scan chains pass from copy to copy through 
 the chip must provide around the column. The pins and their timing are in the Alchiba-FDE interface document, and
 the floorplan and budgets in the Alchiba-FDE specification.
 
-Several releases can be placed, and release 1.4.1 (below) is the one to integrate. Release 1.2 runs at 115 MHz
-(8.70 ns). It is release 1.0 with clock gating, laid out again and filled, and nothing changes at its pins: the
-outline, the pins and their layers, the budgets, the power pins and the grid are those of releases 1.0 and 1.1, and so
-are the function and the cycle timing at every port. It draws 62.3 mW on the frame workload at the typical corner,
-against 78.4 mW for releases 1.0 and 1.1.
+Several releases can be placed. Release 1.5 (below) is the one to integrate in a chip that is floorplanned afresh, and
+release 1.4.1 the one for a chip already floorplanned around it; both went through the release run of all seven
+releases (run 30). Release 1.2 runs at 115 MHz (8.70 ns). It is release 1.0 with clock gating, laid out again and
+filled, and nothing changes at its pins: the outline, the pins and their layers, the budgets, the power pins and the
+grid are those of releases 1.0 and 1.1, and so are the function and the cycle timing at every port. It draws 62.3 mW
+on the frame workload at the typical corner, against 78.4 mW for releases 1.0 and 1.1.
 
 Release 1.3 is the 125 MHz grade (8.00 ns) of release 1.2: the same RTL, clock gates, outline, pins, macro places,
 power grid and cycle timing, laid out again at 8.00 ns in its own build and filled in the same way. It draws

@@ -16,7 +16,7 @@ Release  Commit   Build folder             Release run                 Content
 1.3      5936c32  ``build/fde-125``        run 21                      the 125 MHz grade (8.00 ns) of release 1.2
 1.4      8d6dfcc  ``build/fde-spare``      run 26                      release 1.3 with 62 islands of spare cells
 1.4.1    8d6dfcc  ``build/fde-metal-eco``  run 26                      one logic fix on release 1.4 in metal and vias alone
-1.5      8ad2209  ``build/fde-compact``    none yet (sign-off run 29)  release 1.4.1 in an outline 347.76 um shorter
+1.5      a781337  ``build/fde-compact``    run 30                      release 1.4.1 in an outline 347.76 um shorter
 =======  =======  =======================  ==========================  =====================================================
 
 Releases 1.0 and 1.1
@@ -75,5 +75,10 @@ so a column of three copies gets 1,043.28 um shorter. It is not a drop-in replac
 the abstract's height, the west pins and the feed points move (integration notes). Run 28 chose its placement, and
 run 29 signed it off: SIGNOFF OPEN on the TopMetal2 minimum alone, every own check passed, setup +0.397 ns and hold
 in both modes +0.068 ns at the fast corner. It took the fill's window and width rules to get there, which made
-Metal2 and Metal3 of release 1.5 filled densely. The release run of all seven releases from a clean checkout is
-still to come.
+Metal2 and Metal3 of release 1.5 filled densely. Run 30 built and signed off all seven releases from a clean
+checkout of a781337 in 218 minutes, in two lanes: SIGNOFF PASS for release 1.0, SIGNOFF OPEN on the TopMetal2
+density minimum alone for releases 1.1 to 1.5, and every own check and self-test passed. Every layout came out byte
+for byte as before, release 1.5's as in runs 28 and 29 (final DEF 2df5573a..., filled DEF ed3046b5..., filled GDS
+73d3ee70...), and the table of release 1.4.1 against 1.5, now with both columns from that one run, equals run 29's.
+The layout files of release 1.5 are those of commit 8ad2209; the commits after it up to a781337 change documents,
+run records, the pending list and the table's script, not the layout.

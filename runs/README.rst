@@ -44,6 +44,7 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 27   `27_logic_cells`_       patched RTL, 42,203 cells  size     --       --       --       --     --    --
 28   `28_compact_outline`_   patched RTL, 42,203 cells  groute   +0.584   0.000    +0.100   0      --    2,067,776 (72%)
 29   `29_compact_signoff`_   patched RTL, 42,203 cells  fill     +0.397   0.000    +0.068   0      1     2,067,776 (72%)
+30   `30_release_1_5`_       patched RTL, 42,203 cells  fill     +0.397   0.000    +0.068   0      1     2,067,776 (72%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -71,11 +72,13 @@ the sign-off run's figures without fill. Run 26 is the release run of all six re
 1.4.1's, equal to run 25's. The shift hold of +0.018 ns is a scan enable on the port buffer's own net
 (run 24).
 
-Runs 27 to 29 belong to release 1.5, the compact derivative. Run 27 lays nothing out: it reads the sign-off's logic
+Runs 27 to 30 belong to release 1.5, the compact derivative. Run 27 lays nothing out: it reads the sign-off's logic
 cell count of releases 1.4 and 1.4.1. Run 28 is the placement of release 1.5 in the 425-row outline, judged at the
 global route: its row is trial F, with the global route's own slack and hold, and the utilization is over the
 compact core. Run 29 is release 1.5's sign-off (three whole runs, the first two failing on the fill's window and
-width rules), with the sign-off run's figures without fill. The one DRC marker is again the TopMetal2 minimum.
+width rules), with the sign-off run's figures without fill. The one DRC marker is again the TopMetal2 minimum. Run
+30 is the release run of all seven releases from a clean checkout; its figures are release 1.5's, equal to run
+29's.
 
 .. _01_standin: 01_standin.rst
 .. _02_plan: 02_plan.rst
@@ -106,6 +109,7 @@ width rules), with the sign-off run's figures without fill. The one DRC marker i
 .. _27_logic_cells: 27_logic_cells.rst
 .. _28_compact_outline: 28_compact_outline.rst
 .. _29_compact_signoff: 29_compact_signoff.rst
+.. _30_release_1_5: 30_release_1_5.rst
 
 Floorplan
 ---------

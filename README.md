@@ -15,15 +15,16 @@ are the blue-grey blocks in two columns, the notch in the east edge is empty, th
 
 ## Release to integrate
 
-Release 1.5 is signed off at every target of the specification in run 29, from the files of commit 8ad2209 with the layout
-of run 28, but for the two items that every filled release has open (below). It has not yet been built and signed
-off by one `make signoff` from a clean checkout together with the earlier releases: that release run is still to
-come. Until it is done, release 1.4.1 (commit 8d6dfcc, run 26) is the last block released that way. Release 1.5 is
-not a drop-in replacement for release 1.4.1: its height, west pins and IR-drop feed points move, while the north and
-south pins and the timing arcs stay (integration notes). A chip already floorplanned around release 1.4.1 keeps it.
+Release 1.5 is the release to integrate. It is commit a781337, built and run through the sign-off command with
+every earlier release by one `make signoff` from a clean checkout in run 30. Its verdict is SIGNOFF OPEN: every
+target of the specification is met and every own check passed, and the two items that every filled release has open
+(below) keep it from SIGNOFF PASS. Release 1.5 is not a drop-in replacement for release 1.4.1: its height, west
+pins and IR-drop feed points move, while the north and south pins and the timing arcs stay (integration notes). A
+chip already floorplanned around release 1.4.1 (commit 8d6dfcc, run 26) keeps it.
 
-The figures are release 1.5's from run 29. Where the fill matters, a figure is given from the sign-off run, whose
-extraction leaves the fill out, and from our own checks with every fill shape grounded.
+The figures are release 1.5's from run 30 (commit a781337), equal to those of its first sign-off, run 29. Where the
+fill matters, a figure is given from the sign-off run, whose extraction leaves the fill out, and from our own checks
+with every fill shape grounded.
 
 | Target | Specification | Release 1.5 | Source |
 |---|---|---|---|
@@ -47,16 +48,14 @@ extraction leaves the fill out, and from our own checks with every fill shape gr
 
 Closed: the specification, interface and review table; the reference and protocol models; the RTL, frozen, and the
 locked testbench; the layout flow from synthesis to GDS with its ECO stages; releases 1.0 to 1.4.1 (SIGNOFF PASS for
-1.0, run 26); release 1.5's layout, sign-off and own checks (runs 28 and 29) and its hand-off views
-(`make handoff_1.5`).
+1.0, run 30); release 1.5's layout, sign-off and own checks (runs 28 and 29), its hand-off views
+(`make handoff_1.5`) and its release run with all seven releases (run 30).
 
 Open:
 
-- The release run of release 1.5: `make signoff` from a clean checkout, building and signing off all seven
-  releases, has not been run.
 - `signoff/pending`: the TopMetal2 density minimum of the filled blocks, which the chip must meet over the block, and
-  the sign-off extraction, which leaves fill out (a `tool:` row, tried again on release 1.5 with the same result).
-  Releases 1.1 to 1.5 are therefore SIGNOFF OPEN, not signed off by the command's verdict.
+  the sign-off extraction, which leaves fill out (a `tool:` row, tried again in runs 29 and 30 with the same
+  result). Releases 1.1 to 1.5 are therefore SIGNOFF OPEN, not signed off by the command's verdict.
 
 Noticed and left, with their records in `runs/` and the design review: two mutants that only add SRAM reads survive
 the sign-off bench and are caught by monitors inside the design (`make bench_monitors`); Activ is 36.9% against the
@@ -77,7 +76,7 @@ and the step that each one runs are in [tools/README.rst](tools/README.rst).
 | `make final`, `make filled`, `make lowpower`, `make grade125`, `make spare`, `make metal_eco` | releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1, each in its own build folder |
 | `make signoff` | every release from a clean checkout, signed off with its own checks, in two lanes |
 | `make handoff`, `make handoff_1.4` to `make handoff_1.0` | the hand-off views of release 1.4.1 and the earlier releases |
-| `make release_table_1.5` | release 1.4.1 against 1.5 from the reports that the sign-offs leave |
+| `make release_table_1.5`, `make release_table_1.5_signoff` | release 1.4.1 against 1.5: 1.4.1 from run 26's table, or both from this checkout's sign-offs after `make signoff` |
 | `make own_checks`, `make density_map`, `make compare_pins`, `make feed_points` | own checks on a layout; density and congestion maps; pins against release 1.4.1; release 1.5's feed points |
 
 ## Documents
