@@ -11,6 +11,11 @@ set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $views/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $srams/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $srams/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+if {[info exists ::env(SYNTH_EXTRA_SRAMS)]} {
+    foreach sram $::env(SYNTH_EXTRA_SRAMS) {
+        read_liberty $srams/${sram}_slow_1p08V_125C.lib
+    }
+}
 
 # The technology LEF gives the wires of the process. Without it the library's wire-load model doubles the
 # block.
@@ -18,6 +23,11 @@ read_lef $views/lef/sg13g2_tech.lef
 read_lef $views/lef/sg13g2_stdcell.lef
 read_lef $views/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $views/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+if {[info exists ::env(SYNTH_EXTRA_SRAMS)]} {
+    foreach sram $::env(SYNTH_EXTRA_SRAMS) {
+        read_lef $views/lef/$sram.lef
+    }
+}
 
 # Scan flops come only from the layout's swap, so synthesis maps to plain flops that all have a scan twin.
 set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
