@@ -12,7 +12,9 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/spare.mk
 include scripts/compact.mk
+include scripts/large.mk
 include eco/metal_eco/bench.mk
+include eco/large/bench.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/density.mk
@@ -78,7 +80,7 @@ signoff_1.3_1.4_1.4.1:
 .PHONY: help ci model_check cases_check function layout_ci equiv early signoff lowpower lowpower_function \
 	lowpower_signoff grade125 grade125_function grade125_signoff handoff handoff_1.4 handoff_1.3 handoff_1.2 handoff_1.1 signoff_1.0 \
 	signoff_1.0_1.1_1.2_1.5 signoff_1.3_1.4_1.4.1 signoff_builds spare spare_signoff metal_eco_rtl metal_eco metal_eco_signoff \
-	compact compact_signoff handoff_1.5
+	compact compact_signoff handoff_1.5 large large_rtl large_function large_signoff handoff_1.6
 
 help:
 	@echo "make ci            the project's test command (what CI runs)"
@@ -94,6 +96,8 @@ help:
 	@echo "                   build/fde-metal-eco"
 	@echo "make compact       release 1.5, the compact derivative of release 1.4.1, with its fill, in build/fde-compact"
 	@echo "make handoff_1.5   the hand-off views of release 1.5 into build/fde-compact/handoff, as for release 1.4.1"
+	@echo "make large         release 1.6, the large-model derivative of release 1.4.1, with its fill, in build/fde-large"
+	@echo "make handoff_1.6   the hand-off views of release 1.6 into build/fde-large/handoff, as for release 1.4.1"
 	@echo "make handoff       the hand-off views of release 1.4.1 into build/fde-metal-eco/handoff: the filled"
 	@echo "                   layout and our own extraction of it, because the sign-off extraction leaves the fill out,"
 	@echo "                   with the constraints of both clock periods"
@@ -198,3 +202,22 @@ compact_signoff:
 
 handoff_1.5:
 	$(MAKE) --no-print-directory FDE_BUILD=$(COMPACT_BUILD) handoff_filled
+
+# release 1.6, the large-model derivative: release 1.4.1's RTL with a node store of two 1024x64 macros, laid out
+# at 8.70 ns in the outline of releases 1.0 to 1.4.1
+large:
+	$(MAKE) --no-print-directory FDE_BUILD=$(LARGE_BUILD) filled filled_extraction
+
+large_rtl:
+	$(MAKE) --no-print-directory FDE_BUILD=$(LARGE_BUILD) lowpower_rtl
+
+# the testbench copy of release 1.6 with coverage and mutants on its RTL
+large_function:
+	$(MAKE) --no-print-directory FDE_BUILD=$(LARGE_BUILD) lowpower_rtl
+	signoff run signoff/fde-large.toml --only lock,design,bench,coverage,mutants --out build/signoff/fde-large_function
+
+large_signoff:
+	$(MAKE) --no-print-directory FDE_BUILD=$(LARGE_BUILD) filled_signoff
+
+handoff_1.6:
+	$(MAKE) --no-print-directory FDE_BUILD=$(LARGE_BUILD) handoff_filled

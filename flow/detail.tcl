@@ -38,6 +38,12 @@ report_tns -digits 3 >> $reports/worst_slack.txt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 3 > $reports/worst_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+
+# the read that binds a release's clock, where its settings name one
+if {[info exists watch_node_store_read]} {
+    source flow/node_store_read.tcl
+}
+
 report_design_area > $reports/area.txt
 
 # the worst endpoints by unit, the lanes apart: worst slack, endpoints that fail and those within 0.5 ns

@@ -4,12 +4,13 @@
 
 # Each release is laid out in a build folder of its own, and the folder selects its settings. build/fde is
 # release 1.0 (and 1.1, its fill ECO), build/fde-lowpower release 1.2, build/fde-125 release 1.3, build/fde-spare
-# release 1.4, build/fde-metal-eco release 1.4.1 and build/fde-compact release 1.5, and folders named after them
-# hold their trials.
+# release 1.4, build/fde-metal-eco release 1.4.1, build/fde-compact release 1.5 and build/fde-large release 1.6,
+# and folders named after them hold their trials.
 FDE_BUILD ?= build/fde
 FDE_RTL ?= $(sort $(wildcard rtl/*.sv))
 FDE_DESIGN := designs/fde.json
 FDE_SETTINGS := flow/settings.tcl
+FDE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 FDE_FLOORPLAN_STEPS := floorplan scan_swap macros pins
 FDE_ECO_STEPS := eco checks
 # the functional mode's constraints, with the core clock of the release's speed grade
@@ -31,6 +32,12 @@ include flow/lowpower.mk
 include flow/grade125.mk
 include flow/spare.mk
 include flow/compact.mk
+endif
+ifneq ($(filter build/fde-large%,$(FDE_BUILD)),)
+include flow/lowpower.mk
+include flow/grade125.mk
+include flow/spare.mk
+include flow/large.mk
 endif
 # Release 1.4.1 is a metal-only ECO on the routed database of release 1.4, so its final database comes from
 # eco/metal_eco/metal_eco.mk in place of the stages below.
@@ -176,7 +183,6 @@ endif
 $(FDE_FINAL)/fde.def $(FDE_FINAL)/fde.v: $(FDE_BUILD)/final.odb
 
 # GDS by KLayout: the final DEF with the kit's own layouts of the cells and SRAMs
-FDE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 FDE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 $(FDE_FINAL)/fde.gds: $(FDE_FINAL)/fde.def flow/gds.py

@@ -25,3 +25,9 @@ if {[info exists channel_blockages]} {
 # Legal places, so that the stage's checks and pictures see every cell on a row, none in the notch.
 detailed_placement
 set cells_legal 1
+
+# the read that binds a release's clock, where its settings name one, on the ideal clock
+if {[info exists watch_node_store_read]} {
+    estimate_parasitics -placement
+    source flow/node_store_read.tcl
+}

@@ -2,7 +2,7 @@
 set views $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $views/lef/sg13g2_tech.lef
 read_lef $views/lef/sg13g2_stdcell.lef
-foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
     read_lef $views/lef/$sram.lef
 }
 read_def $::env(FLOW_DEF)

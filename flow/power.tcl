@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # The SRAMs' supply pins are Metal4 stripes: VDD! beside the pins, VDDARRAY! over the array and VSS! along
 # the whole height. Metal5 straps, closer than the shortest of these, cross each of them.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} \
+define_pdn_grid -name sram -macro -cells $srams \
     -voltage_domains CORE -halo [list $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer Metal5 -width $strap_width -pitch $strap_pitch \
     -offset [expr {$strap_pitch / 4}] -spacing [expr {$strap_pitch / 2 - $strap_width}]

@@ -1,7 +1,10 @@
 # Libraries, design and constraints for every stage
 # The kit's views as the flow platform holds them, which sign-off reads too.
 set views $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+# A release with other SRAMs names them in its settings.
+if {![info exists srams]} {
+    set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+}
 
 # Slow corner for setup, fast corner for hold (hold is repaired at both). The SRAMs' timing comes from the
 # kit's own folder, because the platform's copy limits the read data pins to a load of nearly nothing.

@@ -14,3 +14,8 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
 report_clock_skew -digits 3 > $reports/skew.txt
 report_design_area > $reports/area.txt
+
+# the read that binds a release's clock, where its settings name one
+if {[info exists watch_node_store_read]} {
+    source flow/node_store_read.tcl
+}

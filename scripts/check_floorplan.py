@@ -160,6 +160,59 @@ class Checker:
             self.misses.append(rule)
 
 
+def band_bounds(result, design, settings, sizes, core, macro_area, cell_area):
+    """The placed cells against the central band's density bound, over the band and over every row."""
+    units = design["units"]
+    um = lambda value: value / units
+    row_height = ROW_HEIGHT
+    # The central band, which holds most of the logic, is held to the density that the settings allow it
+    # once placed, repaired and clocked; the placed cells as a whole may fill every row to that density and
+    # no more.
+    density = float(settings.get("placed_band_density", settings["place_density"]))
+    rows_area = sum((x1 - x0) * row_height * units for x0, _, x1 in design["rows"]) / units / units
+    bound = (macro_area + density * rows_area) / core
+    placed = (cell_area + macro_area) / core
+    result.expect("placed utilization", placed <= bound,
+                  f"{placed:.3f} with scan flops and repair buffers, at most {bound:.3f}: the macros and the "
+                  f"band's bound {density} over {rows_area:.0f} um2 of rows")
+    south = [c for n, c in design["components"].items() if n in MACROS and MACROS[n][1] == 2]
+    north = [c for n, c in design["components"].items() if n in MACROS and MACROS[n][1] == 1]
+    halo = float(settings["macro_halo"])
+    if south and north:
+        low = um(south[0][2]) + sizes[south[0][0]][1] + halo
+        high = um(north[0][2]) - halo
+        band_rows = sum((x1 - x0) / units * row_height for x0, y0, x1 in design["rows"]
+                        if low <= um(y0) and um(y0) + row_height <= high)
+        band_cells = sum(sizes[c[0]][0] * sizes[c[0]][1] for n, c in design["components"].items()
+                         if n not in MACROS and low <= um(c[2]) + sizes[c[0]][1] / 2 <= high)
+        band = band_cells / band_rows if band_rows else float("inf")
+        result.expect("band density", band <= density,
+                      f"{band:.3f} of the central band's rows (y = {low:.1f} to {high:.1f} um), at most {density}")
+    else:
+        result.expect("band density", False, "the macros around the central band are missing")
+
+
+def notch_clearance(result, design, settings, sizes, notch_top):
+    """Macros on the row grid, and whole rows between the core's notch and the capture strips of bank 1."""
+    units = design["units"]
+    um = lambda value: value / units
+    margin_y = float(settings["core_margin_y"])
+    off = [n for n, c in design["components"].items()
+           if n in MACROS and abs((um(c[2]) - margin_y) / ROW_HEIGHT - round((um(c[2]) - margin_y) / ROW_HEIGHT)) > 1e-6]
+    result.expect("macro rows", not off, "every macro on the row grid" + (f"; off: {', '.join(off)}" if off else ""))
+    core_notch_top = margin_y + math.ceil(notch_top / ROW_HEIGHT - 1e-9) * ROW_HEIGHT
+    bank = design["components"].get("u_tile_store.u_bank1.u_macro")
+    if bank is None:
+        result.expect("notch clearance", False, "bank 1 is missing")
+        return
+    strip = um(bank[2]) - float(settings["macro_halo"]) - float(settings["capture_depth"])
+    rows = math.floor((strip - core_notch_top) / ROW_HEIGHT + 1e-6)
+    wanted = int(settings["notch_clearance_rows"])
+    result.expect("notch clearance", rows >= wanted,
+                  f"{rows} rows ({strip - core_notch_top:.1f} um) from the core's notch at y = {core_notch_top:.2f} um "
+                  f"to bank 1's capture strip at {strip:.2f} um, at least {wanted}")
+
+
 def check(design, settings, floorplan, sizes, check_chains):
     result = Checker()
     units = design["units"]
@@ -224,31 +277,7 @@ def check(design, settings, floorplan, sizes, check_chains):
                       f"{um(ruled):.2f} um")
         result.expect("utilization", abs(start - target) <= 0.005,
                       f"{start:.3f} of {core:.0f} um2 from the synthesized cells, the rule's {target} within 0.005")
-        # The central band, which holds most of the logic, is held to the density that the settings allow it
-        # once placed, repaired and clocked; the placed cells as a whole may fill every row to that density and
-        # no more.
-        density = float(settings.get("placed_band_density", settings["place_density"]))
-        rows_area = sum((x1 - x0) * row_height * units for x0, _, x1 in design["rows"]) / units / units
-        bound = (macro_area + density * rows_area) / core
-        placed = (cell_area + macro_area) / core
-        result.expect("placed utilization", placed <= bound,
-                      f"{placed:.3f} with scan flops and repair buffers, at most {bound:.3f}: the macros and the "
-                      f"band's bound {density} over {rows_area:.0f} um2 of rows")
-        south = [c for n, c in design["components"].items() if n in MACROS and MACROS[n][1] == 2]
-        north = [c for n, c in design["components"].items() if n in MACROS and MACROS[n][1] == 1]
-        halo = float(settings["macro_halo"])
-        if south and north:
-            low = um(south[0][2]) + sizes[south[0][0]][1] + halo
-            high = um(north[0][2]) - halo
-            band_rows = sum((x1 - x0) / units * row_height for x0, y0, x1 in design["rows"]
-                            if low <= um(y0) and um(y0) + row_height <= high)
-            band_cells = sum(sizes[c[0]][0] * sizes[c[0]][1] for n, c in design["components"].items()
-                             if n not in MACROS and low <= um(c[2]) + sizes[c[0]][1] / 2 <= high)
-            band = band_cells / band_rows if band_rows else float("inf")
-            result.expect("band density", band <= density,
-                          f"{band:.3f} of the central band's rows (y = {low:.1f} to {high:.1f} um), at most {density}")
-        else:
-            result.expect("band density", False, "the macros around the central band are missing")
+        band_bounds(result, design, settings, sizes, core, macro_area, cell_area)
     else:
         if "die_width" in settings:
             fixed = (round(float(settings["die_width"]) * units), round(float(settings["die_height"]) * units))
@@ -264,8 +293,13 @@ def check(design, settings, floorplan, sizes, check_chains):
         else:
             result.expect("utilization", abs(start - target) <= 0.005,
                           f"{start:.3f} of {core:.0f} um2 from the synthesized cells, target {target}")
-        placed = (cell_area + macro_area) / core
-        result.expect("placed utilization", placed <= 0.70, f"{placed:.3f} with scan flops and repair buffers")
+        if "placed_band_density" in settings:
+            band_bounds(result, design, settings, sizes, core, macro_area, cell_area)
+        else:
+            placed = (cell_area + macro_area) / core
+            result.expect("placed utilization", placed <= 0.70, f"{placed:.3f} with scan flops and repair buffers")
+        if "notch_clearance_rows" in settings:
+            notch_clearance(result, design, settings, sizes, um(notch[3]))
 
     # nothing in the notch
     inside = [name for name, (master, x, y, _) in design["components"].items()
@@ -442,11 +476,11 @@ def run(def_path, settings_paths, floorplan_path, chains=True):
 
 
 def self_test():
-    """Each small bad layout under tests/cases must miss exactly its planted faults: one in a fixed outline, and one
-    in an outline from release 1.5's utilization rule."""
+    """Each small bad layout under tests/cases must miss exactly its planted faults: one in a fixed outline, one
+    in an outline from release 1.5's utilization rule, and one with release 1.6's bounds in the fixed outline."""
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
     failed = 0
-    for name in ("check_floorplan_bad", "check_floorplan_compact_bad"):
+    for name in ("check_floorplan_bad", "check_floorplan_compact_bad", "check_floorplan_large_bad"):
         case = os.path.join(root, "tests", "cases", name)
         expected = set(open(os.path.join(case, "expected_misses.txt")).read().split("\n")) - {""}
         command = [sys.executable, os.path.abspath(__file__), "--def", os.path.join(case, "fde.def"),

@@ -7,7 +7,7 @@ HANDOFF_FILLED := $(FDE_BUILD)/filled
 CHECK_NETLIST ?= $(CHECK_FINAL)/fde.v
 CHECK_DEF ?= $(CHECK_FINAL)/fde.def
 CHECK_CASES := tests/cases
-SRAM_MODELS := tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
+SRAM_MODELS := $(FDE_SRAMS:%=tb/models/%.sv)
 
 # The checks name the layout's files without depending on them, so that a check never starts a layout stage.
 # A missing file fails the check.

@@ -3,7 +3,8 @@
 
 North and south pins must keep their x offsets, layers, shapes and order, so that the chip's column only gets
 shorter. West pins must keep their order and layers, with the clock at the middle of the west edge. No signal pin
-may face the notch or the east edge, and each north pin must sit on the new die's north edge."""
+may face the notch or the east edge, and each north pin must sit on the new die's north edge. A derivative in the
+same outline (release 1.6 against 1.4.1, --exact) keeps the die and every pin on every edge in place."""
 import argparse
 import os
 import sys
@@ -39,6 +40,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="the DEF of the release derived from")
     parser.add_argument("--derived", required=True, help="the derivative's DEF")
+    parser.add_argument("--exact", action="store_true", help="the same outline: every pin in place on every edge")
     parser.add_argument("--expect", help="misses that a bad input must give, one a line")
     args = parser.parse_args()
     base, base_width, base_height = edges(read_def(args.base))
@@ -52,16 +54,19 @@ def main():
             misses.append(rule)
 
     expect("width", width == base_width, f"{width / units:.2f} um against {base_width / units:.2f} um")
-    for side in ("north", "south"):
+    if args.exact:
+        expect("height", height == base_height, f"{height / units:.2f} um against {base_height / units:.2f} um")
+    for side in ("north", "south", "west") if args.exact else ("north", "south"):
         moved = [f"{a[0]} ({a[1] / units:.2f} {a[2]} to {b[1] / units:.2f} {b[2]})"
                  for a, b in zip(base[side], derived[side]) if a[0] != b[0] or a[1:] != b[1:]]
         same = len(base[side]) == len(derived[side]) and not moved
-        expect(f"{side} pins", same, f"{len(derived[side])} pins against {len(base[side])}, x offsets, layers, "
+        expect(f"{side} pins", same, f"{len(derived[side])} pins against {len(base[side])}, offsets, layers, "
                f"shapes and order " + ("kept" if same else "changed: " + "; ".join(moved[:4])))
-    order = [pin[0] for pin in derived["west"]] == [pin[0] for pin in base["west"]]
-    layers = [pin[2] for pin in derived["west"]] == [pin[2] for pin in base["west"]]
-    expect("west pins", order and layers, f"{len(derived['west'])} pins, order and layers "
-           + ("kept" if order and layers else "changed"))
+    if not args.exact:
+        order = [pin[0] for pin in derived["west"]] == [pin[0] for pin in base["west"]]
+        layers = [pin[2] for pin in derived["west"]] == [pin[2] for pin in base["west"]]
+        expect("west pins", order and layers, f"{len(derived['west'])} pins, order and layers "
+               + ("kept" if order and layers else "changed"))
     clock = [pin for pin in derived["west"] if pin[0] == "clk"]
     middle = clock and abs(clock[0][1] - height / 2) <= 0.42 * units
     expect("clock", bool(middle), f"clk at y = {clock[0][1] / units:.2f} um, the west edge's middle at "

@@ -1,6 +1,6 @@
 # Libraries of one corner, the layout, its parasitics and the constraints, from the TIMING_* variables
 set views $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
 # The kit names its fast SRAM view at -55 C and its fast cells at -40 C.
 set corner $::env(TIMING_CORNER)

@@ -1,0 +1,27 @@
+# Settings of release 1.6, the large-model derivative, over those of release 1.4 (flow/spare.tcl)
+
+# libraries
+set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+# floorplan
+# The outline of releases 1.0 to 1.4.1 stays for the drop-in footprint, and the taller node store macros fill
+# 59.3% of its notched core at the start (specification, Release 1.6). Row 0 grows and row 1 moves down under
+# it, which leaves 14 rows between the notch's core margin and bank 1's capture strip.
+set max_start_utilization 0.60
+set notch_clearance_rows 14
+
+# placement
+# The central band shrinks from 995.58 to 851.94 um with the same logic in it, so its placed density rises from
+# about 0.48 to 0.56. The band may fill to this density once repaired and clocked (own check utilization).
+set placed_band_density 0.70
+
+# scan
+# the scan enable's root buffer (flow/scan_enable_tree.tcl), and hold repaired with the scan enable free too
+# (flow/shift_hold.tcl), after the functional mode's
+set scan_enable_root sg13g2_buf_16
+set hold_in_shift 1
+
+# reports
+# The node store's 1024-word read binds the clock (specification, Release 1.6), so every stage from the first
+# placement reports it (flow/node_store_read.tcl).
+set watch_node_store_read 1
