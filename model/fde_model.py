@@ -11,10 +11,14 @@ WINDOW = 20
 POSITIONS = 109
 WINDOWS = POSITIONS * POSITIONS
 NODE_WORDS = 1024
+LARGE_NODE_WORDS = 2048
+NODE_HALF = 1024
 LEAF_WORDS = 512
 BITMAP_BASE = 838
 BITMAP_WORDS = 186
 TREE_BASE = 64
+LOW_TREES = 48
+UPPER_TREE_BASE = 1024
 TRACKS = 16
 MOTION_MAX = 511
 MAX_FACES = 16
@@ -47,6 +51,8 @@ OP_END = 0x00
 OP_SEND = 0x01
 OP_WAIT_DONE = 0x02
 OP_IDLE = 0x03
+# a whole BIST from an idle copy, bist_en lowered once bist_done is high (cases of release 1.6)
+OP_BIST = 0x20
 
 END_OF_EXPECT = 0xFFFFFFFF
 
@@ -149,7 +155,14 @@ def pack_leaves(values):
     return words
 
 
-def node_address(tree, node):
+def tree_limit(node_words):
+    return LOW_TREES if node_words <= NODE_HALF else LOW_TREES + (node_words - UPPER_TREE_BASE) // 16
+
+
+# Trees from 48 on lie in the upper half of the 2,048-word node store of release 1.6.
+def node_address(tree, node, node_words=NODE_WORDS):
+    if node_words > NODE_HALF and tree >= LOW_TREES:
+        return UPPER_TREE_BASE + 16 * (tree - LOW_TREES) + node
     return TREE_BASE + 16 * tree + node
 
 
@@ -177,11 +190,12 @@ def tile_write_packet(destination, address, words):
 
 
 def model_write_packet(destination, address, words):
-    return packet(header_word(destination, COMMAND_MODEL, address & 0xFFF), words)
+    return packet(header_word(destination, COMMAND_MODEL, address & 0x1FFF), words)
 
 
+# Node word bit 10 goes in header bit 12, which a node store of 1,024 words ignores.
 def node_write_packet(destination, address, words):
-    return model_write_packet(destination, address & 0x3FF, words)
+    return model_write_packet(destination, (address & 0x3FF) | (address >> 10 & 1) << 12, words)
 
 
 def leaf_write_packet(destination, address, words):
@@ -221,7 +235,8 @@ def tile_packets(destination, pixels, words_per_packet=TILE_WORDS):
 class ModelImage:
     """Node and leaf store contents that a model load writes."""
 
-    def __init__(self):
+    def __init__(self, node_words=NODE_WORDS):
+        self.node_words = node_words
         self.nodes = {}
         self.leaves = {}
 
@@ -237,15 +252,15 @@ class ModelImage:
 
     def set_detector_tree(self, tree, nodes, leaves):
         for n, fields in enumerate(nodes):
-            self.nodes[node_address(tree, n)] = encode_detector_node(*fields)
-        self.nodes[node_address(tree, 15)] = 0
+            self.nodes[node_address(tree, n, self.node_words)] = encode_detector_node(*fields)
+        self.nodes[node_address(tree, 15, self.node_words)] = 0
         for j, word in enumerate(pack_leaves(leaves)):
             self.leaves[leaf_address(tree) + j] = word
 
     def set_landmark_tree(self, tree, nodes, leaves):
         for n, fields in enumerate(nodes):
-            self.nodes[node_address(tree, n)] = encode_landmark_node(*fields)
-        self.nodes[node_address(tree, 15)] = 0
+            self.nodes[node_address(tree, n, self.node_words)] = encode_landmark_node(*fields)
+        self.nodes[node_address(tree, 15, self.node_words)] = 0
         values = [encode_landmark_leaf(dx, dy) for dx, dy in leaves]
         for j, word in enumerate(pack_leaves(values)):
             self.leaves[leaf_address(tree) + j] = word
@@ -253,7 +268,7 @@ class ModelImage:
     def packets(self, destination):
         beats = []
         for store, contents in (("node", self.nodes), ("leaf", self.leaves)):
-            for start, words in contiguous_runs(contents):
+            for start, words in contiguous_runs(contents, NODE_HALF if store == "node" else LEAF_WORDS):
                 if store == "node":
                     beats.append(node_write_packet(destination, start, words))
                 else:
@@ -261,10 +276,11 @@ class ModelImage:
         return beats
 
 
-def contiguous_runs(contents):
+# A write wraps inside its half of the node store, so a run ends at every multiple of 1,024 words.
+def contiguous_runs(contents, block):
     runs = []
     for address in sorted(contents):
-        if runs and runs[-1][0] + len(runs[-1][1]) == address:
+        if runs and runs[-1][0] + len(runs[-1][1]) == address and address % block:
             runs[-1][1].append(contents[address])
         else:
             runs.append((address, [contents[address]]))
@@ -282,7 +298,7 @@ class Tree:
 
 
 def read_detector_tree(node_store, leaf_store, tree):
-    nodes = [decode_detector_node(node_store.read(node_address(tree, n))) for n in range(15)]
+    nodes = [decode_detector_node(node_store.read(node_address(tree, n, node_store.size))) for n in range(15)]
     leaves = []
     for j in range(16):
         word = leaf_store.read(leaf_address(tree) + j // 4)
@@ -291,7 +307,7 @@ def read_detector_tree(node_store, leaf_store, tree):
 
 
 def read_landmark_tree(node_store, leaf_store, tree):
-    nodes = [decode_landmark_node(node_store.read(node_address(tree, n))) for n in range(15)]
+    nodes = [decode_landmark_node(node_store.read(node_address(tree, n, node_store.size))) for n in range(15)]
     leaves = []
     for j in range(16):
         word = leaf_store.read(leaf_address(tree) + j // 4)
@@ -351,13 +367,18 @@ class Cascade:
             field = node_store.read(1 + k // 2) >> (24 * (k % 2))
             self.mean_shape.append((field & 0xFFF, (field >> 12) & 0xFFF))
         self.stages = []
+        limit = tree_limit(node_store.size)
         for s in range(self.stage_count):
             word = node_store.read(4 + s)
             first = (word >> 16) & 0xFF
             count = (word >> 24) & 0xFF
+            if first + count > limit:
+                raise ModelError("stage %d runs past tree %d" % (s, limit - 1))
             trees = [read_detector_tree(node_store, leaf_store, first + i) for i in range(count)]
             self.stages.append(Stage(signed(word, 16), first, count, trees))
         self.landmark_trees = []
+        if self.rounds and self.first_landmark_tree + LANDMARKS * self.rounds > limit:
+            raise ModelError("landmark round %d runs past tree %d" % (self.rounds - 1, limit - 1))
         for r in range(self.rounds):
             row = []
             for k in range(LANDMARKS):
@@ -630,12 +651,12 @@ class TileResult:
 class Copy:
     """One copy behind its down-link, fed beat by beat."""
 
-    def __init__(self, copy_id, lanes=4, strict=True):
+    def __init__(self, copy_id, lanes=4, strict=True, node_words=NODE_WORDS):
         self.copy_id = copy_id
         self.lanes = lanes
         self.strict = strict
         self.tile = TileStore()
-        self.node_store = Store(NODE_WORDS, "node store", strict)
+        self.node_store = Store(node_words, "node store", strict)
         self.leaf_store = Store(LEAF_WORDS, "leaf store", strict)
         self.tracks = TrackTable()
         self.records = []
@@ -694,7 +715,7 @@ class Copy:
             self.address = (self.address + 1) % TILE_WORDS
         elif self.target == "node":
             self.node_store.write(self.address, data)
-            self.address = (self.address + 1) % NODE_WORDS
+            self.address = self.next_node_word(self.address)
         elif self.target == "leaf":
             self.leaf_store.write(self.address, data)
             self.address = (self.address + 1) % LEAF_WORDS
@@ -713,7 +734,7 @@ class Copy:
             self.forward = False
         if destination != self.copy_id and destination != 3:
             return
-        store = (data >> 10) & 3
+        store = self.model_store(data)
         unknown = command not in (COMMAND_TILE, COMMAND_MODEL, COMMAND_START) or (command == COMMAND_MODEL and store > 1)
         causes = (CAUSE_BUSY if self.busy else 0) | (CAUSE_BIST if self.in_bist else 0) | (CAUSE_UNKNOWN if unknown else 0)
         if self.busy or self.in_bist:
@@ -722,10 +743,9 @@ class Copy:
             self.target = "tile"
             self.address = data & 0x7FF
         elif command == COMMAND_MODEL:
-            store = (data >> 10) & 3
             if store == 0:
                 self.target = "node"
-                self.address = data & 0x3FF
+                self.address = self.first_node_word(data)
             elif store == 1:
                 self.target = "leaf"
                 self.address = data & 0x1FF
@@ -736,6 +756,20 @@ class Copy:
             self.start(job)
         else:
             self.drop(CAUSE_UNKNOWN, data)
+
+    # model write addresses
+
+    def model_store(self, header):
+        return (header >> 10) & 3
+
+    def first_node_word(self, header):
+        if self.node_store.size > NODE_HALF:
+            return (header >> 12 & 1) << 10 | header & 0x3FF
+        return header & 0x3FF
+
+    # A node store write wraps inside its half of 1,024 words.
+    def next_node_word(self, address):
+        return address & ~(NODE_HALF - 1) | (address + 1) % NODE_HALF
 
     # tile processing
 
@@ -835,6 +869,8 @@ def events_from_entries(entries):
             events.append(("wait_done", data & 0xFFFF))
         elif op == OP_IDLE:
             events.append(("idle", data & 0xFFFFFFFF))
+        elif op == OP_BIST:
+            events += [("bist", 1), ("bist", 0)]
         else:
             raise ModelError("unknown stimulus op %#x" % op)
     return events
@@ -854,11 +890,13 @@ def main():
     parser = argparse.ArgumentParser(description="Run the model on a bench case.")
     parser.add_argument("case", help="folder holding stim.hex, expect.hex and info.hex")
     parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--node-words", type=int, choices=(NODE_WORDS, LARGE_NODE_WORDS), default=NODE_WORDS,
+                        help="node store size: 1,024 words up to release 1.5, 2,048 in release 1.6")
     parser.add_argument("--records", action="store_true", help="print every record")
     args = parser.parse_args()
 
     info = read_hex(args.case + "/info.hex")
-    copy = Copy(info[0], args.lanes)
+    copy = Copy(info[0], args.lanes, node_words=args.node_words)
     copy.run(events_from_entries(read_hex(args.case + "/stim.hex")))
 
     words = copy.own_words()

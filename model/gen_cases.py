@@ -85,11 +85,13 @@ def stim_lines(case):
             lines.append(fm.stim_entry(fm.OP_WAIT_DONE, 0, event[1]))
         elif event[0] == "idle":
             lines.append(fm.stim_entry(fm.OP_IDLE, 0, event[1]))
+        elif event[0] == "march":
+            lines.append(fm.stim_entry(fm.OP_BIST))
     lines.append(fm.stim_entry(fm.OP_END))
     return ["%020x" % line for line in lines]
 
 
-def write_case(folder, case):
+def write_case(folder, case, banner=BANNER):
     path = os.path.join(folder, case.name)
     os.makedirs(path, exist_ok=True)
     copy = case.copy
@@ -101,7 +103,7 @@ def write_case(folder, case):
     }
     for name, lines in contents.items():
         with open(os.path.join(path, name), "w") as handle:
-            handle.write(BANNER + "\n")
+            handle.write(banner + "\n")
             handle.write("\n".join(lines) + "\n")
 
 

@@ -288,6 +288,92 @@ copy.run([("bist", 1)] + [("beat", k, d) for k, d in fm.tile_write_packet(1, 0, 
 check("bist drop", (copy.drop_count, copy.drop_causes), (1, fm.CAUSE_BIST))
 check("bist zeroes", copy.tile.word(0), 0)
 
+# release 1.6: node store of 2,048 words, trees 48 to 111 in its upper half
+LARGE = fm.LARGE_NODE_WORDS
+check("tree 0 word", fm.node_address(0, 0, LARGE), 64)
+check("tree 47 last word", fm.node_address(47, 15, LARGE), 831)
+check("tree 48 word", fm.node_address(48, 0, LARGE), 1024)
+check("tree 111 node 14", fm.node_address(111, 14, LARGE), 2046)
+check("tree 48 in release 1.5", fm.node_address(48, 0), 832)
+check("tree limits", (fm.tree_limit(fm.NODE_WORDS), fm.tree_limit(LARGE)), (48, 112))
+
+# header bit 12 carries node word bit 10
+check("node write header low half", fm.node_write_packet(1, 1020, [1])[0][1] & 0x1FFF, 1020)
+check("node write header high half", fm.node_write_packet(1, 2044, [1])[0][1] & 0x1FFF, 0x1000 | 1020)
+check("node write header of release 1.5 unchanged", fm.node_write_packet(1, 900, [1]), fm.model_write_packet(1, 900, [1]))
+
+
+def run_large(packets, extra=()):
+    copy = fm.Copy(1, node_words=LARGE)
+    events = [("beat", kind, data) for beats in packets for kind, data in beats]
+    return copy.run(events + list(extra))
+
+
+# writes wrap inside the half that bit 12 selects
+copy = run_large([fm.node_write_packet(1, 1020, list(range(1, 9)))])
+check("low half words 1020 to 1023", copy.node_store.words[1020:1024], [1, 2, 3, 4])
+check("low half wraps to 0", copy.node_store.words[0:4], [5, 6, 7, 8])
+check("low half wrap leaves 1024 alone", copy.node_store.words[1024], None)
+copy = run_large([fm.node_write_packet(1, 2044, list(range(1, 9)))])
+check("high half words 2044 to 2047", copy.node_store.words[2044:2048], [1, 2, 3, 4])
+check("high half wraps to 1024", copy.node_store.words[1024:1028], [5, 6, 7, 8])
+check("high half wrap leaves 0 alone", copy.node_store.words[0], None)
+copy = run_large([fm.model_write_packet(1, 0x1000 | 5, [3, 4])])
+check("bit 12 selects the upper half", copy.node_store.words[1029:1031], [3, 4])
+copy = fm.Copy(1).run([("beat", kind, data) for kind, data in fm.model_write_packet(1, 0x1000 | 1023, [3, 4])])
+check("bit 12 ignored by 1,024 words", (copy.node_store.words[1023], copy.node_store.words[0]), (3, 4))
+
+# bit 12 of a leaf store write is ignored, with bit 9
+copy = run_large([fm.model_write_packet(1, 0x1000 | 0x400 | 0x200 | 447, [6, 7])])
+check("leaf write with bit 12", (copy.leaf_store.words[447], copy.leaf_store.words[448]), (6, 7))
+check("leaf write with bit 12 not dropped", copy.drop_count, 0)
+
+# a model image splits its writes at word 1,024
+check("runs split at 1,024", fm.contiguous_runs({1022: 1, 1023: 2, 1024: 3, 1025: 4}, fm.NODE_HALF),
+      [(1022, [1, 2]), (1024, [3, 4])])
+image = fm.ModelImage(LARGE)
+image.set_detector_tree(47, *single_test_tree(0, 0, 0, 0, -128, 127, 1, 0))
+image.set_detector_tree(48, *single_test_tree(0, 0, 0, 0, -128, 127, 1, 0))
+headers = [beats[0][1] & 0x1FFF for beats in image.packets(1)]
+check("image writes of trees 47 and 48", headers[:2], [816, 0x1000])
+
+# 112 trees: one stage of 107 across word 1,024, then landmark trees 107 to 111
+image = fm.ModelImage(LARGE)
+image.set_header(1, 1, 107)
+image.set_mean_shape([(160, 160)] * 5)
+image.set_stage(0, 0, 0, 107)
+for t in range(107):
+    image.set_detector_tree(t, *single_test_tree(0, 0, 0, 0, -128, 127, t, -1))
+for k in range(5):
+    image.set_landmark_tree(107 + k, *constant_landmark_tree(k, -k))
+copy = run_large(image.packets(1))
+cascade = fm.Cascade(copy.node_store, copy.leaf_store)
+check("stage of 107 trees", cascade.stages[0].tree_count, 107)
+check("stage sum over trees 0 to 106", fm.stage_sum(bytes(flat_pixels()), cascade.stages[0], 3, 3), sum(range(107)))
+check("landmark trees 107 to 111", fm.refine(bytes(flat_pixels()), cascade, 0, 0),
+      [(160 + k, 160 - k) for k in range(5)])
+check("tree 48 from word 1,024", copy.node_store.words[1024], fm.encode_detector_node(0, 0, 0, 0, -128, 127))
+
+
+def refused(node_words, stage):
+    store = fm.Store(node_words, "node store", False)
+    store.write(0, fm.encode_header(1, 0, 0))
+    store.write(4, stage)
+    try:
+        fm.Cascade(store, fm.Store(fm.LEAF_WORDS, "leaf store", False))
+    except fm.ModelError:
+        return True
+    return False
+
+
+check("stage past tree 111 refused", refused(LARGE, fm.encode_stage(0, 100, 13)), True)
+check("stage up to tree 111 taken", refused(LARGE, fm.encode_stage(0, 100, 12)), False)
+check("stage past tree 47 refused at 1,024 words", refused(fm.NODE_WORDS, fm.encode_stage(0, 40, 9)), True)
+
+# BIST clears every word of both halves
+copy = run_large([fm.node_write_packet(1, 2000, [5])], [("bist", 1), ("bist", 0)])
+check("bist zeroes the upper half", (copy.node_store.size, copy.node_store.words[2000]), (2048, 0))
+
 # the checker must reject a corrupted value
 corrupted = fm.sat16(40000) + 1
 if same(corrupted, 32767):
