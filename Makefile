@@ -97,6 +97,7 @@ help:
 	@echo "make compact       release 1.5, the compact derivative of release 1.4.1, with its fill, in build/fde-compact"
 	@echo "make handoff_1.5   the hand-off views of release 1.5 into build/fde-compact/handoff, as for release 1.4.1"
 	@echo "make large         release 1.6, the large-model derivative of release 1.4.1, with its fill, in build/fde-large"
+	@echo "make large_bench   the locked bench and release 1.6's copy of it on the release 1.6 RTL"
 	@echo "make handoff_1.6   the hand-off views of release 1.6 into build/fde-large/handoff, as for release 1.4.1"
 	@echo "make handoff       the hand-off views of release 1.4.1 into build/fde-metal-eco/handoff: the filled"
 	@echo "                   layout and our own extraction of it, because the sign-off extraction leaves the fill out,"
@@ -214,9 +215,11 @@ large_rtl:
 # the testbench copy of release 1.6 with coverage and mutants on its RTL
 large_function:
 	$(MAKE) --no-print-directory FDE_BUILD=$(LARGE_BUILD) lowpower_rtl
+	$(MAKE) --no-print-directory large_bench_copy
 	signoff run signoff/fde-large.toml --only lock,design,bench,coverage,mutants --out build/signoff/fde-large_function
 
 large_signoff:
+	$(MAKE) --no-print-directory large_bench_copy
 	$(MAKE) --no-print-directory FDE_BUILD=$(LARGE_BUILD) filled_signoff
 
 handoff_1.6:

@@ -39,19 +39,20 @@
   "bench": {
     "top": "fde_tb",
     "files": [
-      "tb/fde_bench_pkg.sv",
-      "tb/reset_model.sv",
-      "tb/link_sender.sv",
-      "tb/link_receiver.sv",
-      "tb/link_monitor.sv",
-      "tb/record_checker.sv",
-      "tb/reset_monitor.sv",
-      "tb/bist_driver.sv",
-      "tb/fde_tb.sv"
+      "build/large_bench/tb/fde_bench_pkg.sv",
+      "build/large_bench/tb/reset_model.sv",
+      "build/large_bench/tb/link_sender.sv",
+      "build/large_bench/tb/link_receiver.sv",
+      "build/large_bench/tb/link_monitor.sv",
+      "build/large_bench/tb/record_checker.sv",
+      "build/large_bench/tb/reset_monitor.sv",
+      "build/large_bench/tb/bist_driver.sv",
+      "build/large_bench/tb/fde_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases_large"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -64,7 +65,7 @@
       "+test=conflict",
       "+test=bitmap",
       "+test=bist +sram_fault=u_tile_store.u_bank2",
-      "+test=corners",
+      "+test=corners +sram_fault=u_node_store.u_macro1 +sram_fault_upper",
       "+test=faces",
       "+test=murphi",
       "+test=murphi +seed=2"

@@ -1,12 +1,12 @@
-# Release 1.6: the large-model derivative. Release 1.4.1's RTL with the patch of eco/large, whose node store is two
-# 1024x64 macros, synthesized afresh and laid out at 8.70 ns in the outline, pins and power grid of releases 1.0
-# to 1.4.1 with release 1.4's spare islands and release 1.5's scan enable tree, then filled by the fill ECO of
+# Release 1.6: the large-model derivative. Release 1.4.1's RTL with eco/large/large_model.patch, whose node store
+# is two 1024x64 macros, synthesized afresh and laid out at 8.70 ns in the outline, pins and power grid of releases
+# 1.0 to 1.4.1 with release 1.4's spare islands and release 1.5's scan enable tree, then filled by the fill ECO of
 # release 1.1.
 FDE_FUNC_SDC := constraints/fde_func.sdc
 FDE_SETTINGS += flow/large.tcl
-FDE_PATCHES += eco/metal_eco/track_table.patch $(filter-out eco/large/bench_%.patch,$(sort $(wildcard eco/large/*.patch)))
+FDE_PATCHES += eco/metal_eco/track_table.patch eco/large/large_model.patch
 FDE_DESIGN := designs/fde-large.json
-FDE_RELEASE_FILES += flow/large.mk eco/metal_eco/track_table.patch $(filter-out eco/large/bench_%.patch,$(sort $(wildcard eco/large/*.patch))) \
+FDE_RELEASE_FILES += flow/large.mk eco/metal_eco/track_table.patch eco/large/large_model.patch \
 	flow/channels.tcl flow/scan_enable_tree.tcl flow/shift_hold.tcl flow/node_store_read.tcl
 
 # The patch adds the 1024-word wrapper, which the copy of rtl/ makes with the other files.
