@@ -6,7 +6,7 @@ The plan of Alchiba-FDE was reviewed before any design work, against the Alchiba
 concrete cases through it. Only faults that could be shown with a failing case were kept. Rows R1 to R13 come from the
 review of the plan, and rows S1 to S5 from the review of the revised plan. Row D1 was found while the reset timing was
 derived for the interface document. Rows P1 to P6 come from the review of the release 1.2 plan (power recovery by
-clock gating), which showed no serious fault. The reviews of the release 1.3 and 1.4 plans have sections of their own at the end.
+clock gating), which showed no serious fault. The reviews of the release 1.3 to 1.6 plans have sections of their own at the end.
 Each fix is part of the Alchiba-FDE specification. A finding is serious when it
 gives wrong records, a hang or a missed target, and minor when it is wrong only in corner cases or states a figure too
 optimistically.
@@ -478,3 +478,74 @@ the release was laid out. The others are risks and minor faults, all fixed in th
      - minor
      - The limits keep 3%, as the requirements set it, and the 2% share stays a figure that the run records give.
      - sign-off ir of release 1.5: 0.124% of the supply, under both
+
+Review of the release 1.6 plan
+==============================
+
+Rows V1 to V5 come from the review of the release 1.6 plan (the large-model derivative), made in one pass against
+the requirements, the plan, the specification's memory map and floorplan, the interface document's model writes,
+the locked limits and testbench, run 17's paths at 8.00 ns and the SRAM models, across ordinary operation, limits
+and mode changes, and the budgets. V1 to V3 were serious, V4 is a risk and V5 is minor, and all five are fixed in
+the plan. No limit changed. Release 1.6 has not been laid out yet, so the last column names the tests and runs
+that will cover each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 28 7 24 19
+
+   * - Row
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A wrapping node store write lands elsewhere.
+     - A write of 16 beats from word 1,016 with bit 12 at 0 wraps to words 0 to 7 in release 1.5, but a wrap at
+       2,048 words would send it on to words 1,024 to 1,031, so the header and stages 0 to 3 keep old values and
+       tree 48 is overwritten. No locked case crosses word 1,023, so the locked testbench would not see it.
+     - serious
+     - A node store write wraps inside the half of 1,024 words that header bit 12 selects: body beat k goes to
+       word {M[12], (M[9:0] + k) mod 1,024}.
+     - ``make large_bench``, the derivative cases of the release 1.6 testbench copy against the reference model:
+       node store writes that wrap from 1,023 to 0 and from 2,047 to 1,024
+   * - V2
+     - The start utilization breaks the fixed outline's bound.
+     - Release 1.4's cells and macros (1,856,800 um2) and 227,687 um2 of taller node store macros fill 59.3% of
+       the notched core of 3.5166 mm2, and the floorplan check allows at most 0.55 at the start in a fixed
+       outline.
+     - serious
+     - Release 1.6 gets bounds of its own in the floorplan check: at most 0.60 at the start, and a placed bound
+       derived from the band's density. The specification states the departure from 53% and its reason, the
+       drop-in footprint.
+     - own check ``utilization`` of release 1.6 (the floorplan check with release 1.6's bounds) and its bad case
+       ``check_floorplan_large_bad``
+   * - V3
+     - The testbench would need more than twelve runs.
+     - The locked testbench has twelve runs and the sign-off allows twelve, while a fault in the upper half of a
+       node store needs a BIST run of its own, because the locked BIST run injects its fault into tile bank 2.
+     - serious
+     - The copy keeps twelve runs and appends the derivative's cases to existing runs after their locked part.
+       The locked testbench runs unchanged on the release 1.6 RTL as a run of its own.
+     - sign-off design and bench of ``signoff/fde-large.toml`` (``fde-large``); the locked testbench on the
+       release 1.6 RTL (``make large_bench``)
+   * - V4
+     - The read margin came from the wrong path.
+     - The plan took +0.38 ns from a tile bank read, but at 8.70 ns the worst SRAM read is node store 0's
+       (+1.006 ns with the fill grounded in release 1.2, run 16), which leaves about +0.11 ns with the 1024-word
+       macro.
+     - risk
+     - The node store read is read at every stage from the first placement and its clock arrival is traced.
+       Useful skew of at most 0.2 ns on its 140 capture registers is the fallback. A second read cycle is not,
+       because it would change the workload's cycles.
+     - node store read slack of release 1.6 at placement, after routing and at sign-off, with and without fill,
+       in the run records
+   * - V5
+     - Rows off the grid.
+     - Only row 0 grows. Moving rows 0 and 1 down by its growth of 145.12 um puts both 0.39 of a row off the
+       3.78 um grid and leaves 13 whole rows above the notch.
+     - minor
+     - Row 1 at y = 1,319.22 um and row 0 at 1,530.90 um, a north channel of 90.68 um, a central band of
+       851.94 um and 14 rows above the notch.
+     - the floorplan report of release 1.6; own check ``utilization`` of release 1.6 (macro rows and notch
+       clearance)

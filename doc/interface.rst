@@ -5,7 +5,9 @@ Alchiba-FDE interface
 A copy of Alchiba-FDE is seen from outside through two credit links, a reset chain, the scan and BIST pins and
 its tie pins. Every port is synchronous to ``clk``. Edges are the rising edges of ``clk`` and are numbered, and
 "the cycle after edge n" is the time between edges n and n+1. A value driven in that cycle is sampled at edge n+1.
-The functions behind the ports are given in the Alchiba-FDE specification.
+The functions behind the ports are given in the Alchiba-FDE specification. Release 1.6, the large-model derivative,
+has the same ports and differs only in the start address of a model write and in the length of BIST (sections
+Down-link beats and BIST).
 
 
 Ports
@@ -99,8 +101,10 @@ Bits      Field                            Values
 63:62     destination                      0 to 2 one copy, 3 broadcast
 61:59     command                          0 tile write, 1 model write, 2 start, 3 to 7 reserved
 10:0      tile write: start word A         A = 16 x row + colword
-11:0      model write: start address M     M[11:10] = 0 node store word M[9:0], 1 leaf store word
-                                           M[8:0] (M[9] ignored), 2 and 3 reserved
+11:0      model write, releases 1.0 to     M[11:10] = 0 node store word M[9:0], 1 leaf store word
+          1.5: start address M             M[8:0] (M[9] ignored), 2 and 3 reserved
+12:0      model write, release 1.6: start  M[11:10] = 0 node store word {M[12], M[9:0]}, 1 leaf store word
+          address M                        M[8:0] (M[12] and M[9] ignored), 2 and 3 reserved
 57:50     start: frame number              0 to 255
 49:40     start: tile origin x             level coordinates
 39:30     start: tile origin y             level coordinates
@@ -108,7 +112,11 @@ Bits      Field                            Values
 ========= ================================ ============================================================
 
 Body beat k of a tile write writes tile word (A + k) mod 2048. Body beat k of a model write writes word M + k of
-the same store, wrapping modulo the store's size (1,024 node store words, 512 leaf store words). A start command
+the same store, wrapping modulo the store's size (1,024 node store words, 512 leaf store words). The node store of
+release 1.6 has 2,048 words, and a node store write there wraps inside the half of 1,024 words that M[12] selects,
+so body beat k writes word {M[12], (M[9:0] + k) mod 1,024}. With M[12] at 0 this is the write of releases 1.0 to
+1.5, wrapping included. For example, 16 body beats from M[9:0] = 1,016 write node words 1,016 to 1,023 and 0 to 7
+with M[12] at 0, and 2,040 to 2,047 and 1,024 to 1,031 with M[12] at 1. A start command
 takes effect at its header, and body beats of a start packet are ignored. The frame, origin and level are used
 only for tracks and records. The tile and model layouts are in the Alchiba-FDE specification, section Memory map.
 
@@ -299,9 +307,10 @@ Pin                     Behaviour
 ======================= ================================================================================
 ``bist_en``             A level, captured at every edge. A rise, or a high level at reset release,
                         requests BIST.
-``bist_done``           Rises when the march ends, 5,125 cycles after BIST takes effect, and stays
-                        high until ``bist_en`` falls. With ``bist_en`` first sampled low at edge k it
-                        is low from edge k+1.
+``bist_done``           Rises when the march ends, 5,125 cycles after BIST takes effect (10,245 in
+                        release 1.6, whose node store macros have 1,024 words), and stays high until
+                        ``bist_en`` falls. With ``bist_en`` first sampled low at edge k it is low from
+                        edge k+1.
 ``bist_fail[7:0]``      Sticky fail bits, cleared at BIST start and at reset, held until the next BIST
                         start.
 ======================= ================================================================================

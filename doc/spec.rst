@@ -294,6 +294,7 @@ Node store
 ----------
 
 The node store has 1,024 words. Word N < 512 is word N of macro 0, and word N >= 512 is word N - 512 of macro 1.
+Release 1.6 doubles the node store (section Release 1.6: the large-model derivative).
 
 ================ ==================================================================================
 Words            Contents
@@ -359,7 +360,7 @@ when a face matches the entry, to compute the landmark motion (section Tracks). 
 because reset and BIST start must clear all of them at once.
 
 A model outside the ranges above is not supported. Examples are S = 0, a stage with 0 trees and a stage whose
-trees run past tree 47.
+trees run past tree 47 (tree 111 in release 1.6).
 
 
 Functions
@@ -1370,6 +1371,190 @@ the core notch from the die and the rows, applies the 65% rule within half a poi
 and the placed utilization by the band's bound. The seam DRC takes the die height from the GDS boundary. The abutment
 times two copies joined pin to pin, which the height does not change. Each changed check has a bad input of the compact height that it
 must fail on (``check_floorplan_compact_bad``, ``seam_drc_compact_bad``, ``feed_points_bad``).
+
+
+Release 1.6: the large-model derivative
+=======================================
+
+Release 1.6 is release 1.4.1 with a node store twice as deep, for cameras whose cascade needs more trees than the
+48 that earlier releases hold. The detector stages and the landmark rounds share the node store, while the leaf
+store already has room for 128 trees, so only the node store grows. Its two macros are
+RM_IHPSG13_1P_1024x64_c2_bm_bist in place of RM_IHPSG13_1P_512x64_c2_bm_bist, which gives 2,048 words and up to
+112 trees. Every other unit stays as it is, and every model that release 1.5 accepts gives the same records in the
+same cycles, so the frame workload still takes exactly 151,657 cycles. The pins and the outline are those of
+releases 1.0 to 1.4.1 and the clock is 115 MHz, so a chip floorplanned around one of those releases at 115 MHz can
+take release 1.6 in the same place.
+
+Release 1.6 takes release 1.4.1's RTL (the release 1.2 patches and the ECO patch) with a patch of its own in
+``eco/large``, synthesized afresh. It is built in ``build/fde-large`` (``flow/large.mk``, ``flow/large.tcl``),
+filled by the fill ECO of release 1.1 and signed off by ``signoff/fde-large.toml`` against the locked limits of
+release 1.0, with release 1.4.1's goals for power and for the workload's cycle count. Its design description
+(``designs/fde-large.json``) names the 1024x64 macro and its model and keeps the feed points of releases 1.0 to
+1.4.1. Releases 1.0 to 1.5 are built as before.
+
+Node store of release 1.6
+-------------------------
+
+Node word N (0 to 2,047) is word {N[10], N[8:0]} of macro N[9]. Words 0 to 1,023 therefore keep the macro and the
+address that they have in release 1.5, and a model of release 1.5 makes the same accesses to the same macro. Trees
+0 to 47 and the survivor bitmap stay where they are, and the upper half holds trees 48 to 111.
+
+========================= ==============================================================================
+Words                     Contents
+========================= ==============================================================================
+0                         header, as in release 1.0
+1 to 3                    mean shape, as in release 1.0
+4 + s, s < S              stage s: [15:0] stage threshold (signed), [23:16] first tree, [31:24] number of
+                          trees (1 to 112)
+64 + 16t + n              tree t (0 to 47), node n (0 to 14) in heap order, word 64 + 16t + 15 unused
+838 to 1023               survivor bitmap, as in release 1.0
+1024 + 16(t - 48) + n     tree t (48 to 111), node n (0 to 14) in heap order, word 1024 + 16(t - 48) + 15
+                          unused
+========================= ==============================================================================
+
+Trees 48 to 79 lie in macro 0 and trees 80 to 111 in macro 1, both at macro addresses 512 to 1,023. For example,
+node 5 of tree 100 is word 1,024 + 16 x 52 + 5 = 1,861. Its bits 10 and 9 are both 1 and its bits 8:0 are 325, so it
+is word 837 of macro 1.
+
+The words that release 1.0 leaves unused stay unused. The leaf store keeps its 512 words and its layout, so the
+leaves of tree 111 end at word 447. A stage or landmark round whose trees run past tree 111 is not supported.
+
+Model writes of release 1.6
+---------------------------
+
+A model write's start address M gains header bit 12, which becomes bit 10 of the node store word. Body beat k of a
+node store write goes to word {M[12], (M[9:0] + k) mod 1,024}, so the write wraps inside the half of the node
+store that M[12] selects, as a release 1.5 write wraps inside its 1,024 words. The leaf store ignores M[12] as it
+ignores M[9]. A host that writes zero to the header bits that release 1.5 ignores therefore sees no change,
+wrapping writes included. A wrap at the full 2,048 words would break that, because a write that runs past word
+1,023 with M[12] at 0 would fill the first trees of the upper half in place of the header and the first stages
+(finding V1 in the Alchiba-FDE design review). The header's fields are given in the Alchiba-FDE interface
+document, section Down-link beats.
+
+For example, three writes of 16 body beats go as follows. The first is also what release 1.5 does with the same
+header.
+
+====================== ===== ======== ====== ==================================================
+Write                  M[12] M[11:10] M[9:0] Body beats 0 to 15 write
+====================== ===== ======== ====== ==================================================
+node store, lower half 0     0        1,016  node words 1,016 to 1,023, then 0 to 7
+node store, upper half 1     0        1,016  node words 2,040 to 2,047, then 1,024 to 1,031
+leaf store             1     1        500    leaf words 500 to 511, then 0 to 3
+====================== ===== ======== ====== ==================================================
+
+BIST of release 1.6
+-------------------
+
+The march of section BIST runs over 1,024 addresses, because the node store macros have 1,024 words. The other
+512-word macros take part only while the address is below 512, as the track table takes part only below 64, so
+every macro still sees a whole March C- over its own words. ``bist_done`` rises 10,245 cycles after BIST starts:
+one cycle to enter, 10,240 for the operations on the 1,024-word macros and four for the error of the last read.
+That is 89.1 us at 8.70 ns. The fail bits keep their order.
+
+Clock grade
+-----------
+
+The 1024x64 macro reads more slowly than the 512x64, and the rest of its timing is the same. At every corner its
+Liberty models give the setup, hold and minimum pulse width of the 512x64 within a few picoseconds. In the slow
+corner's rise table at the smallest clock slew and load (8 ps and 0.8 fF), A_DOUT follows A_CLK after 7.27 ns,
+against 6.42 ns for the 512x64. The read is 0.86 ns later, and 0.90 ns later with 5% OCV.
+
+At the clock slew and load of section Timing budget (0.3 ns and 10 fF) the read takes 7.39 ns, or 7.76 ns with the
+derate. With 0.26 ns of uncertainty and about 0.28 ns of scan-flop setup, 8.70 - 7.76 - 0.26 - 0.28 = 0.40 ns remain
+for wire and skew. At 8.00 ns the same sum is -0.30 ns before any wire, so the read cannot close at 125 MHz with its
+capture register at the pin.
+
+The layouts agree. In release 1.2, the last layout built for 115 MHz, the worst SRAM read was node store 0's into its
+capture register, at +1.006 ns with the fill grounded (Layout runs, run 16). The larger macro leaves about
++0.11 ns of that. Timed at 8.00 ns the same path had +0.306 ns (run 17), which becomes about -0.59 ns. Useful skew
+would have to delay the 140 node store capture registers by that much, and with the tree's own skew (0.26 ns in
+release 1.4) that passes the limit of 0.6 ns over all sinks. Release 1.6 therefore keeps release 1.0's functional
+clock of 8.70 ns at every corner.
+
+At this period the node store read, not a tile bank read, is the path to watch. It is read at the first placement
+and at every stage after, with and without fill, and its clock arrival at the macro is traced against that at its
+capture registers. If it comes up short, the fallback is useful skew of at most 0.2 ns on those registers, which
+the skew limit allows. A second read cycle is not a fallback, because it would change the workload's cycle count.
+
+Floorplan of release 1.6
+------------------------
+
+The 1024x64 macro is 784.48 x 336.46 um, as wide as the 512x64 and 145.12 um taller. Row 0 holds the two node
+store macros and grows by that height, and row 1 moves down under it, so that the north channel stays about 90 um
+deep for the node store buses (run 08). Moving rows 0 and 1 down by the growth alone would leave both 0.39 of a row
+off the 3.78 um row grid, so both stand on the grid instead. Every macro keeps its column, orientation and pin
+edge, and rows 2 and 3, the south, link and centre channels and the capture strips are those of section
+Floorplan. Each node store macro takes one more address bit, so the centre channel carries 280 wires.
+
+=========================== ===================== ============================
+Region                      y                     Height (um)
+=========================== ===================== ============================
+south channel, rows 3 and 2 3.78 to 467.28        as in release 1.0
+central band                467.28 to 1,319.22    851.94
+row 1 (tile banks 0 and 1)  1,319.22 to 1,510.56  191.34
+between rows 1 and 0        1,510.56 to 1,530.90  20.34
+row 0 (node store)          1,530.90 to 1,867.36  336.46
+north channel               1,867.36 to 1,958.04  90.68
+=========================== ===================== ============================
+
+The notch stays centred on the die's middle (y = 980.91 um), which now lies 87.66 um north of the band's middle.
+Between the top of the core notch (y = 1,224.72 um) and the bottom of bank 1's capture strip (1,278.98 um) there
+are 54.26 um, 14 whole rows, where bank 1's read data turns west beside its strip. Release 1.5 kept six rows there,
+and its global route found no overflow in them (run 28). Below the notch, 229.58 um remain to the top of bank 3's
+strip.
+
+A shorter die would save little. Every micron taken from the die's height moves row 1 down by a micron and the
+notch by half of one, so keeping release 1.5's six rows above the notch allows only about 60 um (3%) less height.
+Release 1.6 therefore keeps the outline of releases 1.0 to 1.4.1, with the size of their abstract, their pins and
+their feed points.
+
+The north, south and west pins are those of release 1.4.1 in position, layer and order, and the power grid is
+built as in release 1.0. Release 1.4's spare island rule, release 1.5's scan enable tree and hold repair in both
+modes, and the fill ECO of release 1.1, with release 1.5's dense Metal2 and Metal3 fill wherever a window needs it,
+apply to release 1.6.
+
+Utilization of release 1.6
+--------------------------
+
+With release 1.4's netlist (1.8568 mm2 of cells and macros), the taller macros add 2 x 784.48 x 145.12 um2 =
+0.2277 mm2, and cells and macros fill (1.8568 + 0.2277) / 3.5166 = 0.593 of the notched core at the start. The fresh
+synthesis of release 1.6 gives the figure that the floorplan stage prints. The outline was derived from the
+requirements' 53% at the start (section Floorplan). Release 1.6 departs from that rule, as release 1.5 departed to
+65%, because it keeps the outline for its drop-in footprint.
+
+The floorplan check's start bound for a fixed outline (0.55) would fail, so the check has bounds of its own for
+release 1.6. The start may be at most 0.60. Once placed, the central band is held to the band's density bound of
+release 1.6's settings, and the placed utilization to the macros plus that density over every row, as in release
+1.5. The check also holds every macro on the row grid and the 14 rows between the core notch and bank 1's capture
+strip. The same logic sits in the shorter band, so the band's placed density rises from about 0.48 in release 1.4.1
+to about 0.56.
+
+Power and targets
+-----------------
+
+The 1024x64 macro takes 91.8 pJ a read and 110.9 pJ a write at the typical corner, against 68.9 and 80.0 pJ for the
+512x64 (the kit's Liberty models). Release 1.2 took 62.3 mW on the workload at 115 MHz (run 16). With the node
+store's larger energies and the clock pins of the spare flops, we estimate about 64 to 66 mW for release 1.6, under
+the bar of 70.5 mW.
+
+Every target of release 1.0 applies at 8.70 ns, with the fill grounded where it matters: setup and hold in both
+modes at the slow and fast corners, the port budgets, the insertion delay and skew limits, the port registers near
+the mean at every corner, the static drop per rail, the density rules with fill, the Liberty models against the
+block, the abutment of two copies and the seam DRC. The die area and throughput limits of release 1.0 hold too.
+
+The locked testbench runs unchanged on the release 1.6 RTL and must pass every run with the same records and cycle
+count. Release 1.6's own cases go into a copy of the testbench, made by a patch that only adds:
+
+- a cascade of 112 trees with stages that cross from tree 47 to tree 48,
+- landmark trees above tree 47,
+- node store writes that wrap from 1,023 to 0 and from 2,047 to 1,024,
+- header bit 12 on a leaf store write,
+- BIST with a fault in the upper half of a node store.
+
+The sign-off allows twelve runs and the locked testbench already has twelve, so the copy appends the new cases to
+existing runs after their locked part. The release 1.6 configuration names the copy, so the sign-off's bench,
+coverage and mutants see the new capacity. The reference model takes the node store size as a parameter and
+generates the new cases.
 
 
 Verification
