@@ -27,12 +27,12 @@ SIGNOFF_CONFIG := signoff/fde.toml
 
 # make signoff builds and signs off every release, each with its own checks. It first builds the layouts one after
 # the other, each at the layout tool's pinned thread count (release 1.0 and its fill, release 1.2, release 1.3,
-# release 1.4 and the ECO of release 1.4.1 on it, release 1.5), then signs them off in two lanes side by side, each
-# on seven of the machine's fifteen cores: releases 1.0, 1.1, 1.2 and 1.5 (1.0 and 1.1 share build/fde and its
-# hand-off folder), and releases 1.3, 1.4 and 1.4.1. One sign-off run holds about 9 GB of its own besides its
+# release 1.4 and the ECO of release 1.4.1 on it, release 1.5, release 1.6), then signs them off in two lanes side
+# by side, each on seven of the machine's fifteen cores: releases 1.0, 1.1, 1.2 and 1.5 (1.0 and 1.1 share build/fde
+# and its hand-off folder), and releases 1.3, 1.4, 1.4.1 and 1.6. One sign-off run holds about 9 GB of its own besides its
 # tools; three side by side ran out of the machine's 47 GB, two fit. The memory in use is logged every 30 seconds into
 # build/signoff_lanes/memory.log.
-SIGNOFF_LANES := signoff_1.0_1.1_1.2_1.5 signoff_1.3_1.4_1.4.1
+SIGNOFF_LANES := signoff_1.0_1.1_1.2_1.5 signoff_1.3_1.4_1.4.1_1.6
 SIGNOFF_LANE_THREADS := 7
 LANE_LOGS := build/signoff_lanes
 
@@ -43,6 +43,7 @@ signoff_builds:
 	$(MAKE) --no-print-directory spare
 	$(MAKE) --no-print-directory metal_eco
 	$(MAKE) --no-print-directory compact
+	$(MAKE) --no-print-directory large
 
 signoff:
 	@rm -rf $(LANE_LOGS) && mkdir -p $(LANE_LOGS)
@@ -65,21 +66,22 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every lane passed"
 
-# releases 1.0, 1.1, 1.2 and 1.5 in turn, and releases 1.3, 1.4 and 1.4.1; each runs even if one before it fails
+# releases 1.0, 1.1, 1.2 and 1.5 in turn, and releases 1.3, 1.4, 1.4.1 and 1.6; each runs even if one before it fails
 signoff_1.0_1.1_1.2_1.5:
 	@status=0; $(MAKE) --no-print-directory signoff_final || status=1; \
 	$(MAKE) --no-print-directory filled_signoff || status=1; \
 	$(MAKE) --no-print-directory lowpower_signoff || status=1; \
 	$(MAKE) --no-print-directory compact_signoff || status=1; exit $$status
 
-signoff_1.3_1.4_1.4.1:
+signoff_1.3_1.4_1.4.1_1.6:
 	@status=0; $(MAKE) --no-print-directory grade125_signoff || status=1; \
 	$(MAKE) --no-print-directory spare_signoff || status=1; \
-	$(MAKE) --no-print-directory metal_eco_signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory metal_eco_signoff || status=1; \
+	$(MAKE) --no-print-directory large_signoff || status=1; exit $$status
 
 .PHONY: help ci model_check cases_check function layout_ci equiv early signoff lowpower lowpower_function \
 	lowpower_signoff grade125 grade125_function grade125_signoff handoff handoff_1.4 handoff_1.3 handoff_1.2 handoff_1.1 signoff_1.0 \
-	signoff_1.0_1.1_1.2_1.5 signoff_1.3_1.4_1.4.1 signoff_builds spare spare_signoff metal_eco_rtl metal_eco metal_eco_signoff \
+	signoff_1.0_1.1_1.2_1.5 signoff_1.3_1.4_1.4.1_1.6 signoff_builds spare spare_signoff metal_eco_rtl metal_eco metal_eco_signoff \
 	compact compact_signoff handoff_1.5 large large_rtl large_function large_signoff handoff_1.6
 
 help:

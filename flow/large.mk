@@ -25,7 +25,7 @@ FILLED_RELEASE := 1.6
 FILLED_SIGNOFF_CONFIG := signoff/fde-large.toml
 FILLED_SIGNOFF_NAME := fde-large
 FILLED_CHECK_BUILD := build/checks_1.6
-FILLED_EXTRA_CHECKS := spare_reach large_gate_activity compare_pins_large
+FILLED_EXTRA_CHECKS := spare_reach large_gate_activity compare_pins_large feed_points_large
 
 # the oldest-entry gate's enable, known in every cycle of the workload on the final netlist, as in release 1.4.1
 GATE_KNOWN := u_track_table.u_oldest_gate*

@@ -15,6 +15,12 @@ set notch_clearance_rows 14
 # about 0.48 to 0.56. The band may fill to this density once repaired and clocked (own check utilization).
 set placed_band_density 0.70
 
+# ECO on the routed database
+# Sign-off's extraction read the hold of the SRAM data inputs at the fast corner 0.08 ns below ours, at +0.036 ns
+# in both modes from load_data to tile bank 2 (trial A, run 31), so the ECO repairs hold to the margin of the
+# placed stages.
+set eco_hold_margin 0.10
+
 # scan
 # the scan enable's root buffer (flow/scan_enable_tree.tcl), and hold repaired with the scan enable free too
 # (flow/shift_hold.tcl), after the functional mode's

@@ -49,7 +49,7 @@ def main():
                 count = int(figures[f"{kind}_violations"])
                 result.expect(f"{kind} {name}", count == 0, f"{count} pins over the limit")
             for key in sorted(figures):
-                if key.startswith(("sram_read", "input", "output")):
+                if key.startswith(("sram_read", "node_store_read", "input", "output")):
                     result.figure(f"{key[:-3]}_{mode}_{corner}_ns", f"{figures[key]:.3f}")
     return result.finish(args.expect)
 

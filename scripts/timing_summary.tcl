@@ -13,6 +13,11 @@ set reads [get_pins -quiet -hierarchical */A_DOUT*]
 if {[llength $reads] > 0} {
     lappend groups sram_read [list -from $reads]
 }
+# the node store's read by name, which binds release 1.6's clock
+set node_store [get_cells -quiet u_node_store.u_macro*.u_macro]
+if {[llength $node_store] > 0} {
+    lappend groups node_store_read [list -from $node_store]
+}
 foreach {group selection} $groups {
     foreach {kind delay} {setup max hold min} {
         set paths [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1]
