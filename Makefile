@@ -10,6 +10,7 @@ include flow/flow.mk
 -include models/models.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/scan_enable.mk
 include scripts/spare.mk
 include scripts/compact.mk
 include scripts/large.mk
