@@ -14,8 +14,12 @@ FDE_RTL_LARGE := $(FDE_BUILD)/rtl/sram_1024x64.sv
 $(FDE_RTL_LARGE): $(firstword $(FDE_RTL))
 FDE_RTL += $(FDE_RTL_LARGE)
 
-# the node store's macro beside the other two
+# the node store's macro beside the other two, and its model in the bench of the netlist checks
 FDE_SRAMS += RM_IHPSG13_1P_1024x64_c2_bm_bist
+NETLIST_BENCH := build/large_bench/netlist.f
+$(NETLIST_BENCH): tb/fde_bench.f
+	@mkdir -p $(@D)
+	sed '/^tb\/models\/RM_IHPSG13_1P_512x64_c2_bm_bist.sv$$/a tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv' $< > $@
 
 # The hand-off carries the functional constraints of this grade and the shift mode.
 HANDOFF_MODES := func shift
@@ -26,6 +30,10 @@ FILLED_SIGNOFF_CONFIG := signoff/fde-large.toml
 FILLED_SIGNOFF_NAME := fde-large
 FILLED_CHECK_BUILD := build/checks_1.6
 FILLED_EXTRA_CHECKS := spare_reach large_gate_activity compare_pins_large feed_points_large
+
+# Metal2 is filled densely (eco/fill_metal.py), as in release 1.5: with the tiles, the 800 um window at the notch
+# (x = 1,503.2 um, y = 800 um) held less than the kit's 25% of Metal2 (run 31).
+FILL_DENSE := Metal2
 
 # the oldest-entry gate's enable, known in every cycle of the workload on the final netlist, as in release 1.4.1
 GATE_KNOWN := u_track_table.u_oldest_gate*

@@ -8,6 +8,8 @@ CHECK_NETLIST ?= $(CHECK_FINAL)/fde.v
 CHECK_DEF ?= $(CHECK_FINAL)/fde.def
 CHECK_CASES := tests/cases
 SRAM_MODELS := $(FDE_SRAMS:%=tb/models/%.sv)
+# the bench's file list for runs on a netlist, which the release's SRAM models may extend
+NETLIST_BENCH ?= tb/fde_bench.f
 
 # The checks name the layout's files without depending on them, so that a check never starts a layout stage.
 # A missing file fails the check.
@@ -55,12 +57,12 @@ four_state_self_test:
 # pass-through latency of the bench's passthrough run: $(1) netlist, $(2) work folder
 define passthrough_run
 	@mkdir -p $(2)
-	python3 scripts/passthrough.py prepare --netlist $(1) --work $(2)
+	python3 scripts/passthrough.py prepare --netlist $(1) --bench $(NETLIST_BENCH) --work $(2)
 	$(call simulate,$(2)/files.f,fde_tb,+test=passthrough,$(2)/sim.log)
 	python3 scripts/passthrough.py judge --log $(2)/sim.log
 endef
 
-passthrough:
+passthrough: $(NETLIST_BENCH)
 	$(call need,$(CHECK_NETLIST))
 	$(call passthrough_run,$(CHECK_NETLIST),$(CHECK_BUILD)/passthrough)
 

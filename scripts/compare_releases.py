@@ -87,6 +87,14 @@ LAYOUT_ROWS = [
     ("  Metal5", "own", "layout_figures:groute_usage_metal5_pct", 1, "{:.1f}%"),
     ("Global route overflow (tracks)", "own", "layout_figures:groute_overflow", 1, "{:.0f}"),
 ]
+# with --large: the node store's macros and its read, which binds release 1.6's clock
+LARGE_ROWS = [
+    ("SRAM macro area (um2)", "own", "layout_figures:macro_area_um2", 1, "{:,.0f}"),
+    ("Node store read, func, slow, with fill (ns)", "own", "slack_check:node_store_read_setup_slack_func_slow_ns", 1,
+     "{:+.3f}"),
+    ("Node store read, func, typ, with fill (ns)", "own", "slack_check:node_store_read_setup_slack_func_typ_ns", 1,
+     "{:+.3f}"),
+]
 KINDS = [("buffers", r"^sg13g2_buf_"), ("inverters", r"^sg13g2_inv_"), ("delay cells", r"^sg13g2_dlygate"),
          ("clock gates", r"^sg13g2_s?lgcp"), ("flip-flops", r"^sg13g2_s?df"), ("antenna diodes", r"^sg13g2_antenna")]
 
@@ -130,6 +138,9 @@ def main():
                         help="a release from an earlier run record's table, placed first")
     parser.add_argument("--spare", action="store_true", help="add the spare islands and the frozen check")
     parser.add_argument("--layout", action="store_true", help="add the outline, densities and global route")
+    parser.add_argument("--large", action="store_true", help="add the SRAM area and the node store read")
+    parser.add_argument("--no-spares", action="append", default=[], metavar="NAME",
+                        help="a release laid out without spare cells, whose island rows read 'none'")
     parser.add_argument("--out")
     args = parser.parse_args()
     columns = []
@@ -155,9 +166,14 @@ def main():
             if match:
                 recorded[f"layout_figures:{match.group(1)}"] = float(match.group(2))
     rows = []
-    for label, source, key, scale, form in (LAYOUT_ROWS if args.layout else []) + ROWS + (SPARE_ROWS if args.spare else []):
+    wanted = (LAYOUT_ROWS if args.layout else []) + (LARGE_ROWS if args.large else []) + ROWS + \
+        (SPARE_ROWS if args.spare else [])
+    for label, source, key, scale, form in wanted:
         values = []
         for name, figures, own, _ in columns:
+            if name in args.no_spares and key.startswith("spare_reach:"):
+                values.append("none")
+                continue
             table = figures if source == "signoff" else own
             if key not in table or table[key] is None:
                 raise SystemExit(f"compare_releases: {name} has no figure {key}")

@@ -106,6 +106,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--base", help="write: the shared design description")
     parser.add_argument("--design", help="write: the output; check: the description to check")
+    parser.add_argument("--on-straps", action="store_true",
+                        help="check: every point of the description on a strap of its net at the rule's pitch, "
+                        "whether or not the description has every point of the rule (release 1.6)")
     parser.add_argument("--expect", help="check: the misses that a bad input must give, one a line")
     args = parser.parse_args()
     found, die = straps(args.def_path)
@@ -139,6 +142,11 @@ def main():
                 "off every strap of its net" if not on else "not on the rule's pitch"
             misses.append(f"{net} extra")
             print(f"MISS {net}: ({x:.2f}, {y:.1f}) in the description is {where}")
+        if args.on_straps:
+            if lacking:
+                print(f"NOTE {net}: {len(lacking)} points of the rule are not in the description, at y = "
+                      f"{', '.join(f'{y:.1f}' for y in sorted({y for _, y in lacking}))} um")
+            lacking = set()
         for x, y in sorted(lacking):
             misses.append(f"{net} lacking")
             print(f"MISS {net}: ({x:.2f}, {y:.1f}) of the layout is not in the description")

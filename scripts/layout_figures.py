@@ -18,7 +18,7 @@ def main():
     figures = {}
     floorplan = os.path.join(args.build, "reports", "floorplan", "floorplan.txt")
     values = dict(line.split() for line in open(floorplan) if line.strip())
-    for key in ("die_width_um", "die_height_um", "core_height_um", "core_area_um2", "utilization"):
+    for key in ("die_width_um", "die_height_um", "core_height_um", "core_area_um2", "utilization", "macro_area_um2"):
         if key not in values:
             raise SystemExit(f"layout_figures: {floorplan} has no {key}")
     figures["die_width_um"] = float(values["die_width_um"])
@@ -26,6 +26,7 @@ def main():
     figures["die_area_um2"] = figures["die_width_um"] * figures["die_height_um"]
     figures["core_rows"] = round(float(values["core_height_um"]) / 3.78)
     figures["start_utilization"] = float(values["utilization"])
+    figures["macro_area_um2"] = float(values["macro_area_um2"])
 
     density = subprocess.run([sys.executable, os.path.join(HERE, "density_map.py"), "--def", args.def_path],
                              capture_output=True, text=True)

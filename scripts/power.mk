@@ -8,10 +8,10 @@ GATE_KNOWN ?=
 .PHONY: gate_activity gate_activity_self_test
 
 # The probe is bound into the bench and reads each gate's enable by its name in the netlist.
-gate_activity:
+gate_activity: $(NETLIST_BENCH)
 	@test -f $(GATE_NETLIST) || { echo "missing $(GATE_NETLIST)"; exit 1; }
 	@mkdir -p $(GATE_WORK)
-	python3 scripts/gate_activity.py prepare --netlist $(GATE_NETLIST) --work $(GATE_WORK)
+	python3 scripts/gate_activity.py prepare --netlist $(GATE_NETLIST) --bench $(NETLIST_BENCH) --work $(GATE_WORK)
 	$(call simulate,$(GATE_WORK)/files.f,fde_tb,+test=workload,$(GATE_WORK)/sim.log)
 	python3 scripts/gate_activity.py judge --work $(GATE_WORK) --log $(GATE_WORK)/sim.log --out $(GATE_WORK) \
 		$(GATE_KNOWN:%=--known %)
