@@ -22,14 +22,17 @@ $(LARGE_BENCH)/tb/fde_tb.sv: $(wildcard tb/*.sv tb/models/*.sv) eco/large/bench_
 large_bench_copy: $(LARGE_BENCH)/tb/fde_tb.sv
 
 # file lists: the 1.6 RTL with its 1024-word wrapper and the macro's model, under the locked bench or the copy
+large_bench_list = sed -e '/^rtl\/sram_512x64.sv$$/a rtl/sram_1024x64.sv' \
+	-e '/^tb\/models\/RM_IHPSG13_1P_512x64_c2_bm_bist.sv$$/a tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv' $(1) \
+	| sed -e 's|^rtl/|$(LARGE_BENCH_RTL)/|'
+
 $(LARGE_BENCH)/locked.f: tb/fde_bench.f
 	@mkdir -p $(@D)
-	sed -e '/^rtl\/sram_512x64.sv$$/a rtl/sram_1024x64.sv' \
-		-e '/^tb\/models\/RM_IHPSG13_1P_512x64_c2_bm_bist.sv$$/a tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv' $< \
-		| sed -e 's#^rtl/#$(LARGE_BENCH_RTL)/#' > $@
+	$(call large_bench_list,$<) > $@
 
-$(LARGE_BENCH)/copy.f: $(LARGE_BENCH)/locked.f
-	sed -e 's#^tb/#$(LARGE_BENCH)/tb/#' $< > $@
+# The copy's own list also names the node store monitor that the patch adds.
+$(LARGE_BENCH)/copy.f: $(LARGE_BENCH)/tb/fde_tb.sv
+	$(call large_bench_list,$(LARGE_BENCH)/tb/fde_bench.f) | sed -e 's#^tb/#$(LARGE_BENCH)/tb/#' > $@
 
 $(LARGE_BENCH)/locked/%.log: $(LARGE_BENCH)/locked.f FORCE
 	@mkdir -p $(@D)
@@ -49,8 +52,8 @@ large_bench:
 	python3 $(LARGE_BENCH_JUDGE) judge --work $(LARGE_BENCH) --cycles $(LARGE_BENCH_CYCLES)
 
 # The bad logs: the locked workload takes 151,658 cycles and murphi has no log, the copy's busy run exits 1,
-# conflict has an error, bitmap no BENCH PASS at the end, passthrough no note of its case and corners no note of
-# its BIST.
+# conflict has an error, bitmap no BENCH PASS at the end, passthrough no note of its case, corners no note of its
+# BIST, reset no note of the node store capture monitors and faces a note of one monitor instead of two.
 large_bench_self_test:
 	python3 $(LARGE_BENCH_JUDGE) judge --work tests/cases_large_bad --cycles $(LARGE_BENCH_CYCLES) \
 		--expect tests/cases_large_bad/expected_misses.txt

@@ -26,6 +26,10 @@ CASES = {
 COPY_PLUSARGS = {"test_corners": "+sram_fault=u_node_store.u_macro1 +sram_fault_upper"}
 BIST_NOTE = re.compile(r"^BENCH NOTE: large: bist_done \d+ edges after bist_en rose, bist_fail [01]{8}$")
 
+# Every run of the copy binds the capture monitor to both node store wrappers.
+CAPTURE_NOTE = re.compile(r"^BENCH NOTE: node store capture registers checked by 2 monitors at [1-9]\d* edges, "
+                          r"(\d+) loads$")
+
 ERROR = re.compile(r"\bBENCH FAIL\b|\$error|ERROR|Error:|Assertion failed|ASSERT")
 
 
@@ -76,6 +80,12 @@ def judge_run(checker, bench, name, log, cycles):
             checker.expect(rule, False, f"workload cycles {measured}, expected exactly {cycles:,}")
             return
         detail += f", {measured[0]:,} workload cycles"
+    if bench == "copy":
+        captures = [match for match in map(CAPTURE_NOTE.match, lines) if match]
+        if len(captures) != 1:
+            checker.expect(rule, False, "no note of the node store capture monitors")
+            return
+        detail += f", {int(captures[0].group(1)):,} node store captures checked"
     if bench == "copy" and name in CASES:
         case = CASES[name]
         notes = [line for line in lines if line.startswith(f"BENCH NOTE: large case {case} ran,")]
