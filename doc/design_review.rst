@@ -486,8 +486,8 @@ Rows V1 to V5 come from the review of the release 1.6 plan (the large-model deri
 the requirements, the plan, the specification's memory map and floorplan, the interface document's model writes,
 the locked limits and testbench, run 17's paths at 8.00 ns and the SRAM models, across ordinary operation, limits
 and mode changes, and the budgets. V1 to V3 were serious, V4 is a risk and V5 is minor, and all five are fixed in
-the plan. No limit changed. Release 1.6 has not been laid out yet, so the last column names the tests and runs
-that will cover each row.
+the plan. No limit changed. Run 31 laid out and signed off release 1.6, and the last column gives what covered
+each row there.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,8 @@ that will cover each row.
      - A node store write wraps inside the half of 1,024 words that header bit 12 selects: body beat k goes to
        word {M[12], (M[9:0] + k) mod 1,024}.
      - ``make large_bench``, the derivative cases of the release 1.6 testbench copy against the reference model:
-       node store writes that wrap from 1,023 to 0 and from 2,047 to 1,024
+       node store writes that wrap from 1,023 to 0 and from 2,047 to 1,024. Both pass on the 1.6 RTL and fail on
+       release 1.4.1's (run 31).
    * - V2
      - The start utilization breaks the fixed outline's bound.
      - Release 1.4's cells and macros (1,856,800 um2) and 227,687 um2 of taller node store macros fill 59.3% of
@@ -519,7 +520,7 @@ that will cover each row.
        derived from the band's density. The specification states the departure from 53% and its reason, the
        drop-in footprint.
      - own check ``utilization`` of release 1.6 (the floorplan check with release 1.6's bounds) and its bad case
-       ``check_floorplan_large_bad``
+       ``check_floorplan_large_bad``. Start 0.593, band 0.538 at the end (run 31).
    * - V3
      - The testbench would need more than twelve runs.
      - The locked testbench has twelve runs and the sign-off allows twelve, while a fault in the upper half of a
@@ -528,7 +529,7 @@ that will cover each row.
      - The copy keeps twelve runs and appends the derivative's cases to existing runs after their locked part.
        The locked testbench runs unchanged on the release 1.6 RTL as a run of its own.
      - sign-off design and bench of ``signoff/fde-large.toml`` (``fde-large``); the locked testbench on the
-       release 1.6 RTL (``make large_bench``)
+       release 1.6 RTL (``make large_bench``). Twelve runs in each, all passing (run 31).
    * - V4
      - The read margin came from the wrong path.
      - The plan took +0.38 ns from a tile bank read, but at 8.70 ns the worst SRAM read is node store 0's
@@ -538,8 +539,9 @@ that will cover each row.
      - The node store read is read at every stage from the first placement and its clock arrival is traced.
        Useful skew of at most 0.2 ns on its 140 capture registers is the fallback. A second read cycle is not,
        because it would change the workload's cycles.
-     - node store read slack of release 1.6 at placement, after routing and at sign-off, with and without fill,
-       in the run records
+     - node store read slack of release 1.6 at placement, after routing and at sign-off, with and without fill:
+       +0.444 ns at global placement, +0.430 ns routed, +0.418 ns at sign-off, +0.393 ns with the fill grounded.
+       No useful skew was needed (run 31).
    * - V5
      - Rows off the grid.
      - Only row 0 grows. Moving rows 0 and 1 down by its growth of 145.12 um puts both 0.39 of a row off the
@@ -548,4 +550,4 @@ that will cover each row.
      - Row 1 at y = 1,319.22 um and row 0 at 1,530.90 um, a north channel of 90.68 um, a central band of
        851.94 um and 14 rows above the notch.
      - the floorplan report of release 1.6; own check ``utilization`` of release 1.6 (macro rows and notch
-       clearance)
+       clearance): every macro on the row grid, 14 rows above the notch (run 31).

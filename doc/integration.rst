@@ -42,6 +42,16 @@ replacement for release 1.4.1: a chip that is already floorplanned around releas
 is floorplanned afresh, or wants the column shorter, places release 1.5 with its own abstract, views and feed
 points.
 
+Release 1.6 is the large-model derivative of release 1.4.1 (Alchiba-FDE specification, section Release 1.6: the
+large-model derivative). Its node store holds 2,048 words, up to 112 trees, for a stronger cascade, and a model of
+release 1.5 gives the same records in the same cycles. The larger node store read sets its clock at 115 MHz
+(8.70 ns), the grade of releases 1.0 to 1.2. Release 1.6 keeps the outline, the pins in position, layer and order,
+the power grid and the IR-drop feed points of releases 1.0 to 1.4.1, so it is footprint compatible with them and a
+chip floorplanned around one of them at 115 MHz can place release 1.6 in the same place. It is not footprint
+compatible with release 1.5. Two things change for the chip. Model writes to the upper half of the node store set
+header bit 12 (Alchiba-FDE interface document, section Down-link beats), and BIST takes 10,245 cycles, about twice
+as long as before (section BIST).
+
 
 The column
 ==========
@@ -137,12 +147,28 @@ In release 1.0 (runs 10 and 11) the chains hold 1,076 to 1,077 flops, so a chain
 most. In releases 1.4 and 1.4.1 every chain starts and ends on a register that no clock gate clocks. The spare flops
 stay outside the chains, which hold 1,076 or 1,077 flops as before.
 
+The test program times ``scan_en`` against the shift clock, so the chip needs the scan enable's arrival at the scan
+flops. From the ``scan_en`` pin of a copy to its scan enable pins, in shift mode and with our own extraction of the
+final layout (``make scan_enable_trace``, run 31), the delays are:
+
+=======  ==================  ==================
+Release  Slow corner (ns)    Fast corner (ns)
+=======  ==================  ==================
+1.4.1    0.216 to 6.749      0.087 to 2.820
+1.5      0.325 to 10.702     0.141 to 4.422
+1.6      0.593 to 7.064      0.252 to 2.920
+=======  ==================  ==================
+
+``scan_en`` must therefore settle at least this long before the first shift edge after it changes, on top of the
+chip's own delay to the pin. The shift mode's 40 ns period leaves room for it in every release.
+
 BIST
 ----
 
 Each copy has its own ``bist_en``, ``bist_done`` and ``bist_fail`` on its west edge, so the copies can be tested
 together or one at a time. The chip raises ``bist_en`` and holds it. A busy copy finishes its tile first. The chip
-waits for ``bist_done``, which rises 5,125 cycles after BIST takes effect, reads the eight ``bist_fail`` bits and
+waits for ``bist_done``, which rises 5,125 cycles after BIST takes effect (10,245 cycles, 89.1 us at 8.70 ns, in
+release 1.6), reads the eight ``bist_fail`` bits and
 lowers ``bist_en``. The copy takes packets again three cycles after it has sampled ``bist_en`` low. The links keep
 passing traffic during BIST, but packets for a copy in BIST are dropped and reported. BIST destroys the contents of
 every SRAM and invalidates the track table, so the model and the next tile must be sent again before the next start.

@@ -17,6 +17,7 @@ Release  Commit   Build folder             Release run                 Content
 1.4      8d6dfcc  ``build/fde-spare``      run 26                      release 1.3 with 62 islands of spare cells
 1.4.1    8d6dfcc  ``build/fde-metal-eco``  run 26                      one logic fix on release 1.4 in metal and vias alone
 1.5      a781337  ``build/fde-compact``    run 30                      release 1.4.1 in an outline 347.76 um shorter
+1.6      --       ``build/fde-large``      not yet run                 node store of 2,048 words at 8.70 ns (run 31)
 =======  =======  =======================  ==========================  =====================================================
 
 Releases 1.0 and 1.1
@@ -82,3 +83,15 @@ for byte as before, release 1.5's as in runs 28 and 29 (final DEF 2df5573a..., f
 73d3ee70...), and the table of release 1.4.1 against 1.5, now with both columns from that one run, equals run 29's.
 The layout files of release 1.5 are those of commit 8ad2209; the commits after it up to a781337 change documents,
 run records, the pending list and the table's script, not the layout.
+
+Release 1.6
+-----------
+
+Release 1.6 is the large-model derivative of release 1.4.1 (Alchiba-FDE specification, section Release 1.6: the
+large-model derivative). Its node store is two 1024x64 macros, 2,048 words and up to 112 trees, and every model
+that release 1.5 accepts gives the same records in the same cycles. The larger read sets its clock at 8.70 ns, and
+it keeps the outline, pins, power grid and feed points of releases 1.0 to 1.4.1, so a chip floorplanned around
+one of them at 115 MHz can take it. Run 31 laid it out and signed it off: SIGNOFF OPEN on the TopMetal2 minimum
+alone, every own check passed, setup +0.418 ns, hold +0.116 ns in both modes at the fast corner and 64.6 mW on the
+workload. Its release run, ``make signoff`` with all eight releases from a clean checkout, has not been run, so
+release 1.6 has no release commit yet.

@@ -259,6 +259,14 @@ still counts them as survivors.
    table macro then reads in every cycle outside its writes. Tried: the track table monitor, which counts 23,197
    enabled cycles against 336 in the faces run.
 
+Release 1.6's function run on its bench copy (run 31) leaves these two and a third, in its new wrapper:
+``sram_1024x64.sv:53``, ``~we`` stuck at 1 in ``cs & ~we`` (mutant 19), which sets ``u_node_store.u_macro1.read_q``
+after writes too. A write leaves A_DOUT as it is, and every read is captured, so the extra load copies the word that
+the capture register already holds, and no port can show it. The bench copy binds a node store monitor
+(``eco/large/bench_large.patch``) that fails when a wrapper's capture register loads with no read of its macro on
+the edge before. It fails the mutant in 10 of the 12 runs (the murphi runs make no node store access) and passes on
+the 1.6 RTL in all twelve. The sign-off bench can't bind it, so the command still lists mutant 19.
+
 The earlier survivor in ``rtl/landmark_unit.sv``, ``leaf_grant_child`` stuck off (``~leaf_request`` stuck at 0), is
 now caught by the refinement timer in the faces run (mutant 99). The earlier survivor that skipped word 1 of a track
 entry was not drawn this time, because the track table's RTL has changed. Copies of the RTL that leave word 1 or

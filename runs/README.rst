@@ -45,6 +45,7 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 28   `28_compact_outline`_   patched RTL, 42,203 cells  groute   +0.584   0.000    +0.100   0      --    2,067,776 (72%)
 29   `29_compact_signoff`_   patched RTL, 42,203 cells  fill     +0.397   0.000    +0.068   0      1     2,067,776 (72%)
 30   `30_release_1_5`_       patched RTL, 42,203 cells  fill     +0.397   0.000    +0.068   0      1     2,067,776 (72%)
+31   `31_large_model`_       1.6 RTL, 42,132 cells      fill     +0.418   0.000    +0.116   0      1     2,303,531 (62%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -78,7 +79,8 @@ global route: its row is trial F, with the global route's own slack and hold, an
 compact core. Run 29 is release 1.5's sign-off (three whole runs, the first two failing on the fill's window and
 width rules), with the sign-off run's figures without fill. The one DRC marker is again the TopMetal2 minimum. Run
 30 is the release run of all seven releases from a clean checkout; its figures are release 1.5's, equal to run
-29's.
+29's. Run 31 is release 1.6, the large-model derivative at 8.70 ns in the outline of releases 1.0 to 1.4.1, with
+its second sign-off's figures; its one DRC marker is the TopMetal2 minimum.
 
 .. _01_standin: 01_standin.rst
 .. _02_plan: 02_plan.rst
@@ -110,6 +112,7 @@ width rules), with the sign-off run's figures without fill. The one DRC marker i
 .. _28_compact_outline: 28_compact_outline.rst
 .. _29_compact_signoff: 29_compact_signoff.rst
 .. _30_release_1_5: 30_release_1_5.rst
+.. _31_large_model: 31_large_model.rst
 
 Floorplan
 ---------

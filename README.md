@@ -15,12 +15,24 @@ are the blue-grey blocks in two columns, the notch in the east edge is empty, th
 
 ## Release to integrate
 
+| Chip | Release | Commit, release run |
+|---|---|---|
+| floorplanned afresh, 125 MHz | 1.5, the compact derivative | a781337, run 30 |
+| floorplanned around releases 1.0 to 1.4.1, 125 MHz | 1.4.1 | 8d6dfcc, run 26 |
+| floorplanned around releases 1.0 to 1.4.1, 115 MHz, up to 112 trees | 1.6, the large-model derivative | not released: signed off in run 31, release run open |
+
 Release 1.5 is the release to integrate. It is commit a781337, built and run through the sign-off command with
 every earlier release by one `make signoff` from a clean checkout in run 30. Its verdict is SIGNOFF OPEN: every
 target of the specification is met and every own check passed, and the two items that every filled release has open
 (below) keep it from SIGNOFF PASS. Release 1.5 is not a drop-in replacement for release 1.4.1: its height, west
 pins and IR-drop feed points move, while the north and south pins and the timing arcs stay (integration notes). A
 chip already floorplanned around release 1.4.1 (commit 8d6dfcc, run 26) keeps it.
+
+Release 1.6 has a node store of 2,048 words (up to 112 trees) at 8.70 ns in the outline, pins and feed points of
+releases 1.0 to 1.4.1. Run 31 signed off its layout (files of commit 461c37e): SIGNOFF OPEN on the same two items,
+every own check passed, setup +0.418 ns (+0.393 ns with the fill, the node store read), hold +0.116 ns in both modes
+at the fast corner, 64.6 mW, port registers within 99 ps of the mean at the slow corner. Its release run has not
+been run, so it is not yet a release to integrate (run 31 and doc/releases.rst).
 
 The figures are release 1.5's from run 30 (commit a781337), equal to those of its first sign-off, run 29. Where the
 fill matters, a figure is given from the sign-off run, whose extraction leaves the fill out, and from our own checks
@@ -49,9 +61,12 @@ with every fill shape grounded.
 Closed: the specification, interface and review table; the reference and protocol models; the RTL, frozen, and the
 locked testbench; the layout flow from synthesis to GDS with its ECO stages; releases 1.0 to 1.4.1 (SIGNOFF PASS for
 1.0, run 30); release 1.5's layout, sign-off and own checks (runs 28 and 29), its hand-off views
-(`make handoff_1.5`) and its release run with all seven releases (run 30).
+(`make handoff_1.5`) and its release run with all seven releases (run 30); release 1.6's RTL, bench copy, layout,
+sign-off and own checks (run 31).
 
 Open:
+
+- The release run of release 1.6, `make signoff` with all eight releases from a clean checkout (about four hours).
 
 - `signoff/pending`: the TopMetal2 density minimum of the filled blocks, which the chip must meet over the block, and
   the sign-off extraction, which leaves fill out (a `tool:` row, tried again in runs 29 and 30 with the same
@@ -60,7 +75,8 @@ Open:
 Noticed and left, with their records in `runs/` and the design review: two mutants that only add SRAM reads survive
 the sign-off bench and are caught by monitors inside the design (`make bench_monitors`); Activ is 36.9% against the
 kit's 35% because the standard fill cells carry it; floating fill was not extracted; the column of three copies was
-not timed (the abutment joins two); the spare reach bar allows half an island for where each kind sits; 23 inferred
+not timed (the abutment joins two); mutant 19 of release 1.6 only adds a capture load of the same word and is caught
+by a monitor in its bench copy; release 1.6's port registers are 1 ps inside the 100 ps limit; the spare reach bar allows half an island for where each kind sits; 23 inferred
 clock gates are open in 99% of cycles; BIST cannot start in the middle of a track table search.
 
 ## Building and testing
@@ -73,6 +89,7 @@ and the step that each one runs are in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make ci` | the project's test command, as in CI |
 | `make compact`, `make compact_signoff`, `make handoff_1.5` | release 1.5 to GDS with its fill in `build/fde-compact`; its sign-off and own checks; its hand-off views |
+| `make large`, `make large_signoff`, `make handoff_1.6`, `make large_bench` | release 1.6 in `build/fde-large`; its sign-off and own checks; its hand-off views; the locked bench and its copy on the 1.6 RTL |
 | `make final`, `make filled`, `make lowpower`, `make grade125`, `make spare`, `make metal_eco` | releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1, each in its own build folder |
 | `make signoff` | every release from a clean checkout, signed off with its own checks, in two lanes |
 | `make handoff`, `make handoff_1.4` to `make handoff_1.0` | the hand-off views of release 1.4.1 and the earlier releases |
