@@ -71,23 +71,25 @@ for check in "${checks[@]}"; do
     report "$check" "$status" "$seconds"
 done
 
-# The newest layout, release 1.5, in its own build folder through global placement: its floorplan against the
-# derivative's rule, its spare islands against the floorplan, its equivalence with the patched RTL, its early check
-# at 8.00 ns and the gates' enables on the workload. Then the RTL of release 1.4.1, which release 1.5 shares: its
-# synthesized netlist must hold the oldest-entry gate's enable known in every workload cycle, and the bench runs on
-# both RTLs.
-compact=build/fde-compact
-step compact_layout make --no-print-directory global_place FDE_BUILD=$compact
-step compact_floorplan make --no-print-directory check_floorplan FDE_BUILD=$compact FDE_CHECKED=$compact/global.def
-step compact_feed_points make --no-print-directory feed_points_check CHECK_DEF=$compact/global.def
-step compact_islands make --no-print-directory spare_reach FDE_BUILD=$compact CHECK_DEF=$compact/global.def
-step compact_equivalence make --no-print-directory equiv FDE_BUILD=$compact
+# The newest layout, release 1.6, in its own build folder through global placement: its floorplan against its own
+# bounds, its spare islands, the feed points on its straps, its equivalence with the patched RTL, its early check
+# and the gates' enables on the workload. Its cases and both benches run on its RTL. Then the RTL of release 1.4.1,
+# on which release 1.6 is based: its synthesized netlist must hold the oldest-entry gate's enable known in every
+# workload cycle, and the bench runs on both RTLs.
+large=build/fde-large
+step large_layout make --no-print-directory global_place FDE_BUILD=$large
+step large_floorplan make --no-print-directory check_floorplan FDE_BUILD=$large FDE_CHECKED=$large/global.def
+step large_islands make --no-print-directory spare_reach FDE_BUILD=$large CHECK_DEF=$large/global.def
+step large_feed_points make --no-print-directory feed_points_large CHECK_DEF=$large/global.def
+step large_equivalence make --no-print-directory equiv FDE_BUILD=$large
 started=$SECONDS
-signoff_verdict build/ci/compact_early.log make --no-print-directory early FDE_BUILD=$compact \
-    SIGNOFF_CONFIG=signoff/fde-compact.toml
-report compact_early $? $((SECONDS - started))
-step compact_gate_activity make --no-print-directory gate_activity FDE_BUILD=$compact \
+signoff_verdict build/ci/large_early.log make --no-print-directory early FDE_BUILD=$large \
+    SIGNOFF_CONFIG=signoff/fde-large.toml
+report large_early $? $((SECONDS - started))
+step large_gate_activity make --no-print-directory gate_activity FDE_BUILD=$large \
     "GATE_KNOWN=u_track_table.u_oldest_gate*"
+step large_cases make --no-print-directory large_cases_check
+step large_bench make --no-print-directory large_bench
 step metal_eco_synthesis make --no-print-directory synth FDE_BUILD=build/fde-metal-eco
 step metal_eco_gate_activity make --no-print-directory gate_activity FDE_BUILD=build/fde-metal-eco \
     "GATE_KNOWN=u_track_table.u_oldest_gate*"
