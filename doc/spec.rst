@@ -1529,6 +1529,23 @@ release 1.6's settings, and the placed utilization to the macros plus that densi
 strip. The same logic sits in the shorter band, so the band's placed density rises from about 0.48 in release 1.4.1
 to about 0.56.
 
+Clock tree of release 1.6
+-------------------------
+
+Release 1.6's placement puts the up-link input registers in the strip under the leaf store, next to their south pins
+(y below 240 um), where release 1.4.1 had them 330 to 430 um up the west channel. The tree builder clocks that strip
+through a small level buffer one level below its neighbours, so the group arrives late, and the routed trim can size a
+leaf's driver but can't take a level off. The tree stage therefore sizes the driver of every port leaf that arrives
+after the mean on the placement's estimate, and up to three plain buffers above it, until the leaf lies between 30
+ps before the mean and the mean, as long as the skew over all sinks stays within 0.45 ns and no other port register
+moves further out. The window leans early because routing and the fill move those registers later, and the routed
+trim mends early leaves with delay stages.
+
+A delay stage adds 100 ps or more at the slow corner. In release 1.6 the routed trim takes a stage only where it
+leaves every register of the leaf at or before the window's late edge, and a leaf early by less than a stage gets
+a smaller driver in its place. With both, the port registers lie within about 60 ps of the mean at every corner
+with the fill, as in release 1.4.1.
+
 Power and targets
 -----------------
 

@@ -12,6 +12,7 @@ FDE_DESIGN := designs/fde.json
 FDE_SETTINGS := flow/settings.tcl
 FDE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 FDE_FLOORPLAN_STEPS := floorplan scan_swap macros pins
+FDE_TREE_STEPS := tree
 FDE_ECO_STEPS := eco checks
 # the functional mode's constraints, with the core clock of the release's speed grade
 FDE_FUNC_SDC := constraints/fde_func.sdc
@@ -138,10 +139,10 @@ $(FDE_BUILD)/placed.odb: $(FDE_BUILD)/placed.sum
 
 # clock tree
 $(FDE_BUILD)/tree.sum: $(FDE_BUILD)/placed.odb FORCE
-	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) flow/tree.tcl)
+	$(call sums,$< $(FDE_CONSTRAINTS) $(FDE_FLOW) $(FDE_TREE_STEPS:%=flow/%.tcl))
 
 $(FDE_BUILD)/tree.odb: $(FDE_BUILD)/tree.sum
-	$(call stage,tree,tree,$(FDE_BUILD)/placed.odb,$(FDE_FUNC_SDC))
+	$(call stage,tree,$(FDE_TREE_STEPS),$(FDE_BUILD)/placed.odb,$(FDE_FUNC_SDC))
 
 # repair behind the tree, at both corners
 $(FDE_BUILD)/repaired.sum: $(FDE_BUILD)/tree.odb FORCE

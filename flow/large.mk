@@ -7,7 +7,10 @@ FDE_SETTINGS += flow/large.tcl
 FDE_PATCHES += eco/metal_eco/track_table.patch eco/large/large_model.patch
 FDE_DESIGN := designs/fde-large.json
 FDE_RELEASE_FILES += flow/large.mk eco/metal_eco/track_table.patch eco/large/large_model.patch \
-	flow/channels.tcl flow/scan_enable_tree.tcl flow/shift_hold.tcl flow/node_store_read.tcl
+	flow/channels.tcl flow/scan_enable_tree.tcl flow/shift_hold.tcl flow/node_store_read.tcl flow/port_branch.tcl
+
+# the late port leaves' buffers sized at the tree stage (flow/port_branch.tcl)
+FDE_TREE_STEPS := tree port_branch
 
 # The patch adds the 1024-word wrapper, which the copy of rtl/ makes with the other files.
 FDE_RTL_LARGE := $(FDE_BUILD)/rtl/sram_1024x64.sv

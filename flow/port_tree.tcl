@@ -84,6 +84,23 @@ proc port_tree_input {inst} {
     return ""
 }
 
+# A delay stage adds 100 ps or more at the slow corner, so on a leaf early by less it can overshoot the window and
+# leave the leaf late, where the fill moves it further. Where port_tree_overshoot is 0, a stage must leave every
+# register of the leaf at or before the window's late edge, and a leaf that no stage suits gets a smaller driver.
+proc port_tree_short {registers} {
+    global port_tree_window port_tree_overshoot
+    if {![info exists port_tree_overshoot] || $port_tree_overshoot} {
+        return 1
+    }
+    set late [lindex $port_tree_window 1]
+    foreach register $registers {
+        if {[port_tree_offset $register] > $late} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # The skew over all sinks may grow by this step, but stays well inside the limit.
 proc port_tree_skew {} {
     set arrivals [lmap pin [all_registers -clock_pins] { get_property $pin arrival_max_rise }]
@@ -200,7 +217,8 @@ foreach entry [lsort -real -decreasing -index 0 $order] {
                         replace_cell [$driver getName] $size
                     }
                     set now [port_tree_outside $registers]
-                    if {$now < [lindex $best 0] - 0.002 && [port_tree_skew] <= $port_tree_max_skew} {
+                    if {$now < [lindex $best 0] - 0.002 && [port_tree_skew] <= $port_tree_max_skew
+                            && [port_tree_short $registers]} {
                         set best [list $now delay $cell $size]
                     }
                 }
