@@ -82,6 +82,21 @@ width rules), with the sign-off run's figures without fill. The one DRC marker i
 29's. Run 31 is release 1.6, the large-model derivative at 8.70 ns in the outline of releases 1.0 to 1.4.1, with
 its second sign-off's figures; its one DRC marker is the TopMetal2 minimum.
 
+The sign-off extraction was tried on the fill at each release (the ``fill_extraction`` row of
+``signoff/pending``). Each try compared the sign-off parasitics of the filled layout with those of the same layout
+without fill, at every corner, and found them equal byte for byte apart from the date line.
+
+==== ========= ================================================ =========
+Run  Release   Filled layout against                            Command
+==== ========= ================================================ =========
+12   1.1       release 1.0's sign-off parasitics (run 11)       1.6d
+15   1.2       release 1.2's unfilled layout                    1.6d
+20   1.3       release 1.3's final DEF (``--only parasitics``)  1.6d
+24   1.4       release 1.4's final DEF (``--only parasitics``)  1.6d
+29   1.5       release 1.5's final DEF (``--only parasitics``)  1.6d
+30   1.1       release 1.0's unfilled layout                    1.6d
+==== ========= ================================================ =========
+
 .. _01_standin: 01_standin.rst
 .. _02_plan: 02_plan.rst
 .. _03_capture_strips: 03_capture_strips.rst
