@@ -183,8 +183,8 @@ Clock
 ``clk`` enters at the middle of the west edge of each copy. The insertion delay from that pin to the block's
 registers and SRAM clock pins is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns. The routed block
 has these figures, timed with the board's driving cell on ``clk``: release 1.0 with the sign-off run's extraction
-(runs 10, 11 and 13), releases 1.1, 1.2, 1.3 and 1.5 with our own extraction, in which the fill is grounded (runs
-13, 16, 21 and 29):
+(runs 10, 11 and 13), releases 1.1, 1.2, 1.3, 1.5 and 1.6 with our own extraction, in which the fill is grounded (runs
+13, 16, 21, 29 and 32):
 
 ========= ======= ================= =========================== =====================
 Corner    Release Insertion delay   Mean arrival at registers   Skew over all sinks
@@ -204,6 +204,9 @@ fast      1.3     0.890 ns          0.771 ns                    0.142 ns
 slow      1.5     2.194 ns          1.924 ns                    0.365 ns
 typical   1.5     1.392 ns          1.191 ns                    0.271 ns
 fast      1.5     0.960 ns          0.776 ns                    0.235 ns
+slow      1.6     2.118 ns          1.887 ns                    0.361 ns
+typical   1.6     1.324 ns          1.185 ns                    0.208 ns
+fast      1.6     0.916 ns          0.791 ns                    0.164 ns
 ========= ======= ================= =========================== =====================
 
 Release 1.4's tree also clocks the 62 spare flops, from ungated leaves. With the fill grounded its insertion delay is
@@ -217,7 +220,10 @@ gates, whose branches the tree balances against the free-running ones. Its port 
 mean arrival at the slow corner, 64 ps at the typical and 77 ps at the fast corner (run 16). In release 1.3 the
 tree's own structure brings them within 80 ps at the slow corner, 71 ps at the typical and 62 ps at the fast one
 (run 21; run 18 tells how): delay stages on the early leaves of the link registers, and the one late register, a
-scan chain's head behind a clock gate, on a twin gate.
+scan chain's head behind a clock gate, on a twin gate. In release 1.6 the up-link input registers sit at their
+south pins, one tree level deeper than their neighbours, and the tree stage sizes the buffers above them. Its port
+registers lie within 52 ps of the mean at the slow corner, 54 ps at the typical and 59 ps at the fast corner (run
+32).
 
 The chip must match its clock arrival at the scaler's link registers and at the chip's up-link receiver to the
 mean arrival, because the port budgets count from it (next section). The three copies have the same layout, so

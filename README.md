@@ -87,7 +87,7 @@ and the step that each one runs are in [tools/README.rst](tools/README.rst).
 
 | Command | Runs |
 |---|---|
-| `make ci` | the project's test command, as in CI |
+| `make ci` | the project's test command, as in CI: release 1.0 to GDS with its own checks, release 1.6 through global placement with its checks, and the testbench on the RTL of every release (about 10 minutes) |
 | `make compact`, `make compact_signoff`, `make handoff_1.5` | release 1.5 to GDS with its fill in `build/fde-compact`; its sign-off and own checks; its hand-off views |
 | `make large`, `make large_signoff`, `make handoff_1.6`, `make large_bench` | release 1.6 in `build/fde-large`; its sign-off and own checks; its hand-off views; the locked bench and its copy on the 1.6 RTL |
 | `make final`, `make filled`, `make lowpower`, `make grade125`, `make spare`, `make metal_eco` | releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1, each in its own build folder |
