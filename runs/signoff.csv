@@ -57,18 +57,18 @@ fde-filled,timed_endpoints,46276
 fde-filled,wire_length_um,4.62332e+06
 fde-large,bench_cycles,151657
 fde-large,bench_evals_per_lane_cycle,0.6246
-fde-large,cell_area_um2,974638
+fde-large,cell_area_um2,974549
 fde-large,core_area_um2,3.71184e+06
 fde-large,die_area_um2,3.73374e+06
 fde-large,excepted_endpoints,0
 fde-large,exceptions,1
-fde-large,hold_slack_ns,0.115679
+fde-large,hold_slack_ns,0.111686
 fde-large,period_ns,8.7
-fde-large,power_mw,64.5787
-fde-large,setup_slack_ns,0.41761
+fde-large,power_mw,64.6623
+fde-large,setup_slack_ns,0.42164
 fde-large,synth_cells,42132
 fde-large,timed_endpoints,48505
-fde-large,wire_length_um,4.59776e+06
+fde-large,wire_length_um,4.59671e+06
 fde-lowpower,bench_cycles,151657
 fde-lowpower,bench_evals_per_lane_cycle,0.6246
 fde-lowpower,cell_area_um2,956739
