@@ -46,6 +46,7 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 29   `29_compact_signoff`_   patched RTL, 42,203 cells  fill     +0.397   0.000    +0.068   0      1     2,067,776 (72%)
 30   `30_release_1_5`_       patched RTL, 42,203 cells  fill     +0.397   0.000    +0.068   0      1     2,067,776 (72%)
 31   `31_large_model`_       1.6 RTL, 42,132 cells      fill     +0.418   0.000    +0.116   0      1     2,303,531 (62%)
+32   `32_port_registers`_     1.6 RTL, 42,132 cells      fill     +0.422   0.000    +0.112   0      1     2,303,442 (62%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -80,7 +81,8 @@ compact core. Run 29 is release 1.5's sign-off (three whole runs, the first two 
 width rules), with the sign-off run's figures without fill. The one DRC marker is again the TopMetal2 minimum. Run
 30 is the release run of all seven releases from a clean checkout; its figures are release 1.5's, equal to run
 29's. Run 31 is release 1.6, the large-model derivative at 8.70 ns in the outline of releases 1.0 to 1.4.1, with
-its second sign-off's figures; its one DRC marker is the TopMetal2 minimum.
+its second sign-off's figures; its one DRC marker is the TopMetal2 minimum. Run 32 is release 1.6 again with the port registers'
+clock branch fixed at the tree stage, with its sign-off's figures.
 
 The sign-off extraction was tried on the fill at each release (the ``fill_extraction`` row of
 ``signoff/pending``). Each try compared the sign-off parasitics of the filled layout with those of the same layout
@@ -128,6 +130,7 @@ Run  Release   Filled layout against                            Command
 .. _29_compact_signoff: 29_compact_signoff.rst
 .. _30_release_1_5: 30_release_1_5.rst
 .. _31_large_model: 31_large_model.rst
+.. _32_port_registers: 32_port_registers.rst
 
 Floorplan
 ---------

@@ -19,7 +19,7 @@ are the blue-grey blocks in two columns, the notch in the east edge is empty, th
 |---|---|---|
 | floorplanned afresh, 125 MHz | 1.5, the compact derivative | a781337, run 30 |
 | floorplanned around releases 1.0 to 1.4.1, 125 MHz | 1.4.1 | 8d6dfcc, run 26 |
-| floorplanned around releases 1.0 to 1.4.1, 115 MHz, up to 112 trees | 1.6, the large-model derivative | not released: signed off in run 31, release run open |
+| floorplanned around releases 1.0 to 1.4.1, 115 MHz, up to 112 trees | 1.6, the large-model derivative | not released: signed off in run 32, release run open |
 
 Release 1.5 is the release to integrate. It is commit a781337, built and run through the sign-off command with
 every earlier release by one `make signoff` from a clean checkout in run 30. Its verdict is SIGNOFF OPEN: every
@@ -29,10 +29,11 @@ pins and IR-drop feed points move, while the north and south pins and the timing
 chip already floorplanned around release 1.4.1 (commit 8d6dfcc, run 26) keeps it.
 
 Release 1.6 has a node store of 2,048 words (up to 112 trees) at 8.70 ns in the outline, pins and feed points of
-releases 1.0 to 1.4.1. Run 31 signed off its layout (files of commit 461c37e): SIGNOFF OPEN on the same two items,
-every own check passed, setup +0.418 ns (+0.393 ns with the fill, the node store read), hold +0.116 ns in both modes
-at the fast corner, 64.6 mW, port registers within 99 ps of the mean at the slow corner. Its release run has not
-been run, so it is not yet a release to integrate (run 31 and doc/releases.rst).
+releases 1.0 to 1.4.1. Run 32 signed off its layout (files of commit 0497ed3) after its port registers' clock branch
+was fixed at the tree stage: SIGNOFF OPEN on the same two items, every own check passed, setup +0.422 ns (+0.396 ns
+with the fill, the node store read), hold +0.112 ns in both modes at the fast corner, 64.7 mW, port registers within
+52, 54 and 59 ps of the mean at the slow, typical and fast corners with the fill. Its release run has not finished,
+so it is not yet a release to integrate (runs 31 and 32, doc/releases.rst).
 
 The figures are release 1.5's from run 30 (commit a781337), equal to those of its first sign-off, run 29. Where the
 fill matters, a figure is given from the sign-off run, whose extraction leaves the fill out, and from our own checks
@@ -62,7 +63,7 @@ Closed: the specification, interface and review table; the reference and protoco
 locked testbench; the layout flow from synthesis to GDS with its ECO stages; releases 1.0 to 1.4.1 (SIGNOFF PASS for
 1.0, run 30); release 1.5's layout, sign-off and own checks (runs 28 and 29), its hand-off views
 (`make handoff_1.5`) and its release run with all seven releases (run 30); release 1.6's RTL, bench copy, layout,
-sign-off and own checks (run 31).
+sign-off and own checks (runs 31 and 32), and CI through its global placement.
 
 Open:
 
@@ -76,7 +77,8 @@ Noticed and left, with their records in `runs/` and the design review: two mutan
 the sign-off bench and are caught by monitors inside the design (`make bench_monitors`); Activ is 36.9% against the
 kit's 35% because the standard fill cells carry it; floating fill was not extracted; the column of three copies was
 not timed (the abutment joins two); mutant 19 of release 1.6 only adds a capture load of the same word and is caught
-by a monitor in its bench copy; release 1.6's port registers are 1 ps inside the 100 ps limit; the spare reach bar allows half an island for where each kind sits; 23 inferred
+by a monitor in its bench copy; release 1.6's skew over all sinks (0.361 ns) is set by one early leaf under bank 1; the
+spare reach bar allows half an island for where each kind sits; 23 inferred
 clock gates are open in 99% of cycles; BIST cannot start in the middle of a track table search.
 
 ## Building and testing
