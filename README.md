@@ -35,27 +35,28 @@ with the fill, the node store read), hold +0.112 ns in both modes at the fast co
 52, 54 and 59 ps of the mean at the slow, typical and fast corners with the fill. Its release run has not finished,
 so it is not yet a release to integrate (runs 31 and 32, doc/releases.rst).
 
-The figures are release 1.5's from run 30 (commit a781337), equal to those of its first sign-off, run 29. Where the
-fill matters, a figure is given from the sign-off run, whose extraction leaves the fill out, and from our own checks
-with every fill shape grounded.
+The figures of release 1.5 are from its release run, run 30 (commit a781337), equal to those of its first sign-off,
+run 29. The figures of release 1.6 are from its sign-off in run 32 (files of commit 0497ed3). Where the fill
+matters, a figure is given from the sign-off run, whose extraction leaves the fill out, and from our own checks with
+every fill shape grounded. Release 1.6 is held to release 1.0's targets at 8.70 ns in release 1.0's outline.
 
-| Target | Specification | Release 1.5 | Source |
-|---|---|---|---|
-| Die area | at most 3,100,000 um2, 65% utilization at the start | 3,071,879 um2 (1,903.20 x 1,614.06 um), 65.0% | sign-off goal, own check utilization |
-| Power on the frame workload, typical corner | at most 70.5 mW at 125 MHz | 67.7 mW (release 1.4.1: 68.0 mW) | sign-off |
-| Workload cycles and throughput | exactly 151,657; at least 0.4 evaluations per lane per cycle | 151,657; 0.6246 | sign-off |
-| Setup, `func`, slow corner | 8.00 ns, 260 ps uncertainty | +0.397 ns without fill, +0.170 ns with the fill | sign-off, own check slack_check |
-| Hold, fast corner, both modes | 50 ps uncertainty, aim +0.05 ns | +0.068 ns without fill, +0.083 ns with the fill, in `func` and `shift` | sign-off, own check slack_check |
-| Clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 2.19 ns, 0.37 ns with the fill (slow) | own check clock_tree_check |
-| Port registers from the mean clock arrival | within 100 ps at every corner | 60, 36 and 37 ps (slow, typical, fast) with the fill | own check clock_tree_check |
-| Static IR drop per rail | 3% (2% for the block) | 0.124% at the feed points of release 1.5's outline | sign-off |
-| Density, DRC, LVS, antennas | the kit's rules | clean but TopMetal2 (0%, the chip's), with Metal2 and Metal3 filled densely around the notch; seam of two copies clean | sign-off, own checks density and seam_drc |
-| Liberty models against the block | within 50 ps | within 31.1 ps | own check views_check |
-| Two abutted copies | close at slow and fast, both modes | seam setup +4.60 ns (slow), seam hold +0.43 ns (fast) | own check abutment |
-| Pass-through, four states, scan | 3 cycles; no unknown control output; every chain shifts | 3 cycles; passes; 8 chains | own checks |
-| Equivalence, bench, coverage, mutants | proved; bit-exact; 90%; 85% and 70% | all pass, as release 1.4.1 | sign-off |
-| Spare islands | release 1.4's rule | 54 islands, every kind within 216.7 um of every row point | own check spare_reach |
-| North and south pins | release 1.4.1's x offsets, layers and order | kept, 111 on each edge | own check compare_pins |
+| Target | Specification (1.5; 1.6 where it differs) | Release 1.5, run 30 | Release 1.6, run 32 | Source |
+|---|---|---|---|---|
+| Die area | at most 3,100,000 um2, 65% at the start; 1.6: release 1.0's outline, at most 60% at the start | 3,071,879 um2 (1,903.20 x 1,614.06 um), 65.0% | 3,733,736 um2 (1,903.20 x 1,961.82 um), 59.3% | sign-off goal, own check utilization |
+| Power on the frame workload, typical corner | at most 70.5 mW | 67.7 mW at 125 MHz | 64.7 mW at 115 MHz | sign-off |
+| Workload cycles and throughput | exactly 151,657; at least 0.4 evaluations per lane per cycle | 151,657; 0.6246 | 151,657; 0.6246 | sign-off |
+| Setup, `func`, slow corner | 8.00 ns; 1.6: 8.70 ns; 260 ps uncertainty | +0.397 ns without fill, +0.170 ns with the fill | +0.422 ns without fill, +0.396 ns with the fill (the node store read) | sign-off, own check slack_check |
+| Hold, fast corner, both modes | 50 ps uncertainty, aim +0.05 ns | +0.068 ns without fill, +0.083 ns with the fill | +0.112 ns without fill, +0.111 ns with the fill | sign-off, own check slack_check |
+| Clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 2.19 ns, 0.37 ns with the fill (slow) | 2.12 ns, 0.36 ns with the fill (slow) | own check clock_tree_check |
+| Port registers from the mean clock arrival | within 100 ps at every corner | 60, 36 and 37 ps (slow, typical, fast) with the fill | 52, 54 and 59 ps (slow, typical, fast) with the fill | own check clock_tree_check |
+| Static IR drop per rail | 3% (2% for the block) | 0.124% at the feed points of release 1.5's outline | 0.101% at the feed points of releases 1.0 to 1.4.1 | sign-off |
+| Density, DRC, LVS, antennas | the kit's rules | clean but TopMetal2 (0%, the chip's), with Metal2 and Metal3 filled densely around the notch; seam of two copies clean | clean but TopMetal2, with Metal2 filled densely; seam of two copies clean | sign-off, own checks density and seam_drc |
+| Liberty models against the block | within 50 ps | within 31.1 ps | within 25.4 ps | own check views_check |
+| Two abutted copies | close at slow and fast, both modes | seam setup +4.60 ns (slow), seam hold +0.43 ns (fast) | seam setup +5.29 ns (slow), seam hold +0.57 ns (fast) | own check abutment |
+| Pass-through, four states, scan | 3 cycles; no unknown control output; every chain shifts | 3 cycles; passes; 8 chains | 3 cycles; passes; 8 chains | own checks |
+| Equivalence, bench, coverage, mutants | proved; bit-exact; 90%; 85% and 70% | all pass, as release 1.4.1 | all pass on the bench copy with release 1.6's cases, mutants 90% | sign-off |
+| Spare islands | release 1.4's rule | 54 islands, every kind within 216.7 um of every row point | 61 islands, within 217.3 um | own check spare_reach |
+| North and south pins | release 1.4.1's x offsets, layers and order | kept, 111 on each edge | equal to release 1.4.1's on every edge, the west too | own check compare_pins |
 
 ## Closed and open
 
