@@ -50,7 +50,7 @@ the power grid and the IR-drop feed points of releases 1.0 to 1.4.1, so it is fo
 chip floorplanned around one of them at 115 MHz can place release 1.6 in the same place. It is not footprint
 compatible with release 1.5. Two things change for the chip. Model writes to the upper half of the node store set
 header bit 12 (Alchiba-FDE interface document, section Down-link beats), and BIST takes 10,245 cycles, about twice
-as long as before (section BIST).
+as long as before (section BIST). Release 1.6 is commit c381890, released by run 33.
 
 
 The column

@@ -17,7 +17,7 @@ Release  Commit   Build folder             Release run                 Content
 1.4      8d6dfcc  ``build/fde-spare``      run 26                      release 1.3 with 62 islands of spare cells
 1.4.1    8d6dfcc  ``build/fde-metal-eco``  run 26                      one logic fix on release 1.4 in metal and vias alone
 1.5      a781337  ``build/fde-compact``    run 30                      release 1.4.1 in an outline 347.76 um shorter
-1.6      --       ``build/fde-large``      not yet run                 node store of 2,048 words at 8.70 ns (run 31)
+1.6      c381890  ``build/fde-large``      run 33                      node store of 2,048 words at 8.70 ns
 =======  =======  =======================  ==========================  =====================================================
 
 Releases 1.0 and 1.1
@@ -91,7 +91,10 @@ Release 1.6 is the large-model derivative of release 1.4.1 (Alchiba-FDE specific
 large-model derivative). Its node store is two 1024x64 macros, 2,048 words and up to 112 trees, and every model
 that release 1.5 accepts gives the same records in the same cycles. The larger read sets its clock at 8.70 ns, and
 it keeps the outline, pins, power grid and feed points of releases 1.0 to 1.4.1, so a chip floorplanned around
-one of them at 115 MHz can take it. Run 31 laid it out and signed it off: SIGNOFF OPEN on the TopMetal2 minimum
-alone, every own check passed, setup +0.418 ns, hold +0.116 ns in both modes at the fast corner and 64.6 mW on the
-workload. Its release run, ``make signoff`` with all eight releases from a clean checkout, has not been run, so
-release 1.6 has no release commit yet.
+one of them at 115 MHz can take it. Run 31 laid it out and signed it off, and run 32 fixed its port registers' clock branch at the
+tree stage (within 52, 54 and 59 ps of the mean with the fill, against 99, 83 and 66 ps) and signed it off again:
+SIGNOFF OPEN on the TopMetal2 minimum alone, every own check passed, setup +0.422 ns, hold +0.112 ns in both modes at
+the fast corner and 64.7 mW on the workload. Run 33, ``make signoff`` from a clean checkout of c381890 with all
+eight releases in 249 minutes, released it: the same verdicts for every release, every own check passed, every
+earlier layout byte for byte and release 1.6's equal to run 32's (final DEF 12b5a78d..., filled DEF 921c9f38...,
+filled GDS 8dc68816...). The layout files of release 1.6 are those of commit 0497ed3.

@@ -47,6 +47,7 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 30   `30_release_1_5`_       patched RTL, 42,203 cells  fill     +0.397   0.000    +0.068   0      1     2,067,776 (72%)
 31   `31_large_model`_       1.6 RTL, 42,132 cells      fill     +0.418   0.000    +0.116   0      1     2,303,531 (62%)
 32   `32_port_registers`_     1.6 RTL, 42,132 cells      fill     +0.422   0.000    +0.112   0      1     2,303,442 (62%)
+33   `33_release_1_6`_       1.6 RTL, 42,132 cells      fill     +0.422   0.000    +0.112   0      1     2,303,442 (62%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -82,7 +83,8 @@ width rules), with the sign-off run's figures without fill. The one DRC marker i
 30 is the release run of all seven releases from a clean checkout; its figures are release 1.5's, equal to run
 29's. Run 31 is release 1.6, the large-model derivative at 8.70 ns in the outline of releases 1.0 to 1.4.1, with
 its second sign-off's figures; its one DRC marker is the TopMetal2 minimum. Run 32 is release 1.6 again with the port registers'
-clock branch fixed at the tree stage, with its sign-off's figures.
+clock branch fixed at the tree stage, with its sign-off's figures. Run 33 is the release run of all eight releases
+from a clean checkout; its figures are release 1.6's, equal to run 32's.
 
 The sign-off extraction was tried on the fill at each release (the ``fill_extraction`` row of
 ``signoff/pending``). Each try compared the sign-off parasitics of the filled layout with those of the same layout
@@ -97,6 +99,7 @@ Run  Release   Filled layout against                            Command
 24   1.4       release 1.4's final DEF (``--only parasitics``)  1.6d
 29   1.5       release 1.5's final DEF (``--only parasitics``)  1.6d
 30   1.1       release 1.0's unfilled layout                    1.6d
+33   1.6       release 1.6's final DEF (``--only parasitics``)  1.6d
 ==== ========= ================================================ =========
 
 .. _01_standin: 01_standin.rst
@@ -131,6 +134,7 @@ Run  Release   Filled layout against                            Command
 .. _30_release_1_5: 30_release_1_5.rst
 .. _31_large_model: 31_large_model.rst
 .. _32_port_registers: 32_port_registers.rst
+.. _33_release_1_6: 33_release_1_6.rst
 
 Floorplan
 ---------

@@ -19,7 +19,7 @@ are the blue-grey blocks in two columns, the notch in the east edge is empty, th
 |---|---|---|
 | floorplanned afresh, 125 MHz | 1.5, the compact derivative | a781337, run 30 |
 | floorplanned around releases 1.0 to 1.4.1, 125 MHz | 1.4.1 | 8d6dfcc, run 26 |
-| floorplanned around releases 1.0 to 1.4.1, 115 MHz, up to 112 trees | 1.6, the large-model derivative | not released: signed off in run 32, release run open |
+| floorplanned around releases 1.0 to 1.4.1, 115 MHz, up to 112 trees | 1.6, the large-model derivative | c381890, run 33 |
 
 Release 1.5 is the release to integrate. It is commit a781337, built and run through the sign-off command with
 every earlier release by one `make signoff` from a clean checkout in run 30. Its verdict is SIGNOFF OPEN: every
@@ -29,18 +29,18 @@ pins and IR-drop feed points move, while the north and south pins and the timing
 chip already floorplanned around release 1.4.1 (commit 8d6dfcc, run 26) keeps it.
 
 Release 1.6 has a node store of 2,048 words (up to 112 trees) at 8.70 ns in the outline, pins and feed points of
-releases 1.0 to 1.4.1. Run 32 signed off its layout (files of commit 0497ed3) after its port registers' clock branch
-was fixed at the tree stage: SIGNOFF OPEN on the same two items, every own check passed, setup +0.422 ns (+0.396 ns
-with the fill, the node store read), hold +0.112 ns in both modes at the fast corner, 64.7 mW, port registers within
-52, 54 and 59 ps of the mean at the slow, typical and fast corners with the fill. Its release run has not finished,
-so it is not yet a release to integrate (runs 31 and 32, doc/releases.rst).
+releases 1.0 to 1.4.1, for a chip floorplanned around them at 115 MHz whose cascade needs more than 48 trees. It is
+commit c381890, released with all eight releases by one `make signoff` from a clean checkout in run 33: SIGNOFF OPEN
+on the same two items, every own check passed, setup +0.422 ns (+0.396 ns with the fill, the node store read), hold
++0.112 ns in both modes at the fast corner, 64.7 mW, port registers within 52, 54 and 59 ps of the mean at the slow,
+typical and fast corners with the fill (runs 32 and 33, doc/releases.rst).
 
 The figures of release 1.5 are from its release run, run 30 (commit a781337), equal to those of its first sign-off,
-run 29. The figures of release 1.6 are from its sign-off in run 32 (files of commit 0497ed3). Where the fill
+run 29. The figures of release 1.6 are from its release run, run 33 (commit c381890), equal to those of its sign-off, run 32. Where the fill
 matters, a figure is given from the sign-off run, whose extraction leaves the fill out, and from our own checks with
 every fill shape grounded. Release 1.6 is held to release 1.0's targets at 8.70 ns in release 1.0's outline.
 
-| Target | Specification (1.5; 1.6 where it differs) | Release 1.5, run 30 | Release 1.6, run 32 | Source |
+| Target | Specification (1.5; 1.6 where it differs) | Release 1.5, run 30 | Release 1.6, run 33 | Source |
 |---|---|---|---|---|
 | Die area | at most 3,100,000 um2, 65% at the start; 1.6: release 1.0's outline, at most 60% at the start | 3,071,879 um2 (1,903.20 x 1,614.06 um), 65.0% | 3,733,736 um2 (1,903.20 x 1,961.82 um), 59.3% | sign-off goal, own check utilization |
 | Power on the frame workload, typical corner | at most 70.5 mW | 67.7 mW at 125 MHz | 64.7 mW at 115 MHz | sign-off |
@@ -64,15 +64,14 @@ Closed: the specification, interface and review table; the reference and protoco
 locked testbench; the layout flow from synthesis to GDS with its ECO stages; releases 1.0 to 1.4.1 (SIGNOFF PASS for
 1.0, run 30); release 1.5's layout, sign-off and own checks (runs 28 and 29), its hand-off views
 (`make handoff_1.5`) and its release run with all seven releases (run 30); release 1.6's RTL, bench copy, layout,
-sign-off and own checks (runs 31 and 32), and CI through its global placement.
+sign-off and own checks (runs 31 and 32), CI through its global placement, and its release run with all eight
+releases (run 33).
 
 Open:
 
-- The release run of release 1.6, `make signoff` with all eight releases from a clean checkout (about four hours).
-
 - `signoff/pending`: the TopMetal2 density minimum of the filled blocks, which the chip must meet over the block, and
-  the sign-off extraction, which leaves fill out (a `tool:` row, tried again in runs 29 and 30 with the same
-  result). Releases 1.1 to 1.5 are therefore SIGNOFF OPEN, not signed off by the command's verdict.
+  the sign-off extraction, which leaves fill out (a `tool:` row, tried again in runs 29, 30 and 33 with the same
+  result). Releases 1.1 to 1.6 are therefore SIGNOFF OPEN, not signed off by the command's verdict.
 
 Noticed and left, with their records in `runs/` and the design review: two mutants that only add SRAM reads survive
 the sign-off bench and are caught by monitors inside the design (`make bench_monitors`); Activ is 36.9% against the
