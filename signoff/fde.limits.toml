@@ -2,11 +2,12 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the 30,000-cell estimate
-cells = 60000
+# planned cells: the size check allows 1.5 times this, the ceiling of 60,000
+cells = 40000
 
+# static drop: the block's 2% of the 3% per rail, the chip's grid taking the other 1%
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 2
 
 [routing]
 top_layer = "Metal5"
