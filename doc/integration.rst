@@ -234,13 +234,12 @@ small and check the column in its own flat timing.
 Port budgets
 ------------
 
-The budgets of every pin are in the Alchiba-FDE interface document, section Pins. They are external delays counted
-from the mean clock arrival at the block's port registers, with a ``sg13g2_buf_4`` driving every input and 20 fF on
-every output, a setup uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns and 5% on-chip variation. Every pin but
-``clk`` meets a ``sg13g2_buf_4`` of the block right behind it, so the load that the chip sees on an input is that
-buffer's input and the short net to it. The hand-off constraints (below) state the budgets for the chip's own
-timing. In the ``func`` mode the chip must hold ``scan_en`` at 0 by case analysis, because the Liberty models keep
-the scan arcs.
+The budgets of every pin are in the Alchiba-FDE interface document, section Ports. They are external delays counted
+from the mean clock arrival at the registers, with a ``sg13g2_buf_4`` driving every input and 20 fF on every output, a
+setup uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns and 5% on-chip variation. Every pin but ``clk`` meets a
+``sg13g2_buf_4`` of the block right behind it, so the load that the chip sees on an input is that buffer's input and
+the short net to it. The hand-off constraints (below) state the budgets for the chip's own timing. In the ``func``
+mode the chip must hold ``scan_en`` at 0 by case analysis, because the Liberty models keep the scan arcs.
 
 The budgets are the same absolute times in both speed grades: 3.5 ns of external delay for the down-link, reset,
 tie and test pins, 3.1 ns for the up-link, and the same minimums. At 8.00 ns they leave the chip's side of each

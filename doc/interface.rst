@@ -16,7 +16,7 @@ Ports
 The module is ``fde #(parameter LANES = 3)``, and its header lists the ports in the order of the table. The block is
 built with ``LANES`` = 3, which word 1 of every tile-done record carries. North and south pins are on Metal2 or
 Metal4, and each north pin has its south partner at the same x offset and on the same layer. West pins are on Metal3
-or Metal5. The budgets are the external delays in the ``func`` mode, counted from the mean clock arrival at the port
+or Metal5. The budgets are the external delays in the ``func`` mode, counted from the mean clock arrival at the
 registers (minimum and maximum, in ns). In the ``shift`` mode every pin has a budget of 0 to 10 ns for inputs and -0.1
 to 10 ns for outputs.
 
@@ -65,10 +65,11 @@ leave the counter unchanged. The credit input is captured by a register at the p
 credit sampled at edge k reaches the counter at edge k+1, and a beat that waited for it is driven on the output
 from edge k+2 and sampled by the receiver at edge k+3.
 
-A receiver has an 8-entry buffer. It returns one credit, a one-cycle high on its credit output, for each entry
-that frees, and never more than one per cycle, so a credit can lag its entry by a few cycles. After its own reset
-ends the receiver returns 8 initial credits, one per cycle, as given in section Reset timing. A sender that keeps
-to its counter never overruns the buffer.
+A receiver has an 8-entry buffer. It returns one credit, a one-cycle high on its credit output, for each entry that
+frees, and never more than one per cycle. It drives the credit for an entry two cycles after the cycle in which the
+entry frees, and the credits for entries that free while its 8 initial credits go out follow them, one per cycle.
+After its own reset ends the receiver returns 8 initial credits, one per cycle, as given in section Reset timing. A
+sender that keeps to its counter never overruns the buffer.
 
 Pass-through
 ------------
@@ -178,9 +179,10 @@ Bits     Field
 
 A record is eight words with indices 0 to 7 in order. Passed words from ``ul_in`` have strict priority at ``ul_out``,
 and a local word goes out only in a cycle in which no passed word is ready to go. The record queue holds two records.
-The record at its head leaves one word a cycle through the output register, and its slot frees when word 7 enters that
-register. A copy sends all eight words of one record before any word of its next record, while words of different
-copies may interleave. The chip reassembles each copy's records by source copy and word index.
+The record at its head leaves one word a cycle, and its slot frees at the edge from which word 6 is driven on
+``ul_out``, when word 7 enters the record unit's output register. A copy sends all eight words of one record before
+any word of its next record, while words of different copies may interleave. The chip reassembles each copy's records
+by source copy and word index.
 
 
 Records
@@ -306,7 +308,7 @@ BIST
 Pin                     Behaviour
 ======================= ================================================================================
 ``bist_en``             A level, captured at every edge. A rise, or a high level at reset release,
-                        requests BIST.
+                        requests BIST. The request lapses if ``bist_en`` falls before BIST takes effect.
 ``bist_done``           Rises when the march ends, 5,125 cycles after BIST takes effect (10,245 in
                         release 1.6, whose node store macros have 1,024 words), and stays high until
                         ``bist_en`` falls. With ``bist_en`` first sampled low at edge k it is low from
@@ -324,13 +326,14 @@ Bit   SRAM
 7     track table
 ===== =====================================
 
-A BIST request takes effect once the copy is idle. A busy copy finishes its tile first, and the request takes
-effect after the tile-done record is queued. A start command taken in the cycle in which a rising ``bist_en``
-would start BIST wins, and BIST waits for that tile. From the cycle in which BIST takes effect the copy is in
-BIST. At that start the fail bits are cleared and every track is invalidated, and a taken tile or model write that
-is still arriving writes nothing more. Its remaining beats are not counted as a drop. While the copy is in BIST
-the links keep passing traffic, and every claimed packet is dropped and counted with cause 1. The march destroys
-the contents of every SRAM, so the model and the tile must be loaded again after BIST.
+A BIST request takes effect once the copy is idle. A busy copy finishes its tile first, and the request takes effect
+after the tile-done record is queued. On an idle copy with ``bist_en`` first sampled high at edge e, the copy is in
+BIST from edge e+1, and a start command whose header leaves the buffer in the cycle after edge e wins, so BIST waits
+for its tile. A busy copy decides in the same way in its first idle cycle. At that start the fail bits are cleared and
+every track is invalidated, and a taken tile or model write that is still arriving writes nothing more. Its remaining
+beats are not counted as a drop. While the copy is in BIST the links keep passing traffic, and every claimed packet is
+dropped and counted with cause 1. The march destroys the contents of every SRAM, so the model and the tile must be
+loaded again after BIST.
 
 The copy stays in BIST until the SRAMs are back in functional mode. With ``bist_en`` first sampled low at edge k,
 the copy is idle again from edge k+3, so a header at the buffer head in the cycle after edge k+3 is the first one
@@ -379,7 +382,7 @@ free.
      - Dropped and counted with cause 0. The running job is not affected.
    * - A start command while busy
      - Dropped and counted with cause 0. The running job is not affected.
-   * - A start command and a BIST request that would take effect in the same cycle
+   * - A start command and a BIST request decided in the same cycle (section BIST)
      - The start is taken and BIST waits for the tile-done record.
    * - A start command after BIST has taken effect
      - Dropped and counted with cause 1.

@@ -259,12 +259,12 @@ Refinement starts after the last stage of the tile and runs inside the measured 
 one round are independent, so the landmark unit interleaves the five walks over its node, leaf and pixel ports,
 and each walk's read latency is covered by the others. Each walk takes about 31 cycles for one tree.
 
-The throughput figure is the number of detector node evaluations divided by ``LANES`` and by the cycles of the
-run. A tile's cycles are counted from the cycle in which its start header is sent on ``dl_in`` to the cycle in
-which word 7 of its tile-done record leaves on ``ul_out``, and a run of several tiles sums both over its tiles.
-The evaluations are the tile-done records' counts. The workload run of the bench prints ``FIGURE
-evals_per_lane_cycle X``, and the goal ``bench_evals_per_lane_cycle`` is at least 0.4 on the frame workload with
-refinement running.
+The throughput figure is the number of detector node evaluations divided by ``LANES`` and by the cycles of the run. A
+tile's cycles are counted from the cycle in which its start header is sent on ``dl_in`` to the cycle in which word 7
+of its tile-done record leaves on ``ul_out``, and a run of several tiles sums both over its tiles. The evaluations are
+the tile-done records' counts. The workload run of the bench prints ``FIGURE evals_per_lane_cycle X``, and the goal
+``bench_evals_per_lane_cycle`` is at least 0.4 on the frame workload (the bench case workload, Alchiba-FDE reference
+model document, section The frame workload) with refinement running.
 
 The throughput model (``model/throughput.py``) steps the arbiter, the replay limit and refinement cycle by cycle.
 We use it to choose the replay structure and ``LANES`` before the RTL can be measured, and it is described in the
@@ -324,8 +324,8 @@ Bits     Detector node word               Landmark node word
 35:28    upper (signed Q1.7)
 ======== ================================ ================================================
 
-Detector offsets are positions in the 20x20 window (0 to 19 in a valid model). Landmark offsets are signed 5-bit
-steps from the anchor.
+Bits that the tables do not list are ignored. Detector offsets are positions in the 20x20 window (0 to 19 in a valid
+model). Landmark offsets are signed 5-bit steps from the anchor.
 
 Leaf store
 ----------
@@ -472,9 +472,10 @@ stays busy for that cycle, and the split walk and every walk that queues behind 
 How much a face loses depends on which walks and steps are split, so the formula is exact only for faces without
 split pairs. The two cases of the faces run, manyfaces and tracks, are generated with no split pair on any face.
 
-At the pins, word 0 of the face record of face i leaves on ``ul_out_data`` exactly D + 1 cycles after word 0 of the
-face record of face i-1 of the same tile, where D is face i's refinement time, as long as neither word waits for
-up-link credit or for a passed word.
+At the pins, with R >= 1, word 0 of the face record of face i leaves on ``ul_out_data`` exactly D + 1 cycles after
+word 0 of the face record of face i-1 of the same tile, where D is face i's refinement time, as long as neither word
+waits for up-link credit or for a passed word. With R = 0 the track table sets the pace, and word 0 of face i leaves
+exactly 28 cycles after that of face i-1, under the same conditions.
 
 Tracks
 ------
@@ -541,10 +542,10 @@ cycle. Several drops can therefore share one record, and the sum of the counts o
 number of drops (as long as no count saturates). A drop with more than one cause sets every cause bit that
 applies.
 
-The record unit queues two records. A face or tile-done record takes a free slot first, and an error record takes
-one only in a cycle in which neither is offered. The record at the head leaves one word a cycle through the output
-register, and its slot frees when word 7 enters that register. The copy becomes idle one cycle after its
-tile-done record is queued.
+The record unit queues two records. A face or tile-done record takes a free slot first, and an error record takes one
+only in a cycle in which neither is offered. The record at the head leaves one word a cycle, and its slot frees at the
+edge from which word 6 is driven on ``ul_out``, when word 7 enters the record unit's output register. The copy becomes
+idle one cycle after its tile-done record is queued.
 
 
 Reset, BIST, scan and clock gating
@@ -593,13 +594,13 @@ macros and four for the error of the last read. That is 44.6 us at 8.70 ns.
 
 ``bist_en`` is a level. A rising ``bist_en``, or ``bist_en`` high at reset release, takes effect only once the copy is
 idle. The copy is in BIST from then until the SRAMs are back in functional mode, about three cycles after the falling
-``bist_en`` has been captured, and ``bist_done`` falls one cycle after that capture. A start command taken in the same
-cycle as a rising ``bist_en`` wins, and BIST waits for its tile. When BIST starts while a taken tile or model write is
-still arriving, the rest of that packet writes nothing and is not counted as a drop. Every A_MEN and A_BIST_MEN is low
-for at least one cycle on each side of a change of A_BIST_EN, as the SRAM datasheet requires. The links keep passing
-traffic during BIST, and claimed packets are dropped and counted. BIST destroys the contents of every SRAM and
-invalidates every track, so the model and the tile must be loaded again. The pin-level behaviour is in the Alchiba-FDE
-interface document, section BIST.
+``bist_en`` has been captured, and ``bist_done`` falls one cycle after that capture. A start command decided in the
+same cycle as the request wins, and BIST waits for its tile (the cycles are in the Alchiba-FDE interface document,
+section BIST). When BIST starts while a taken tile or model write is still arriving, the rest of that packet writes
+nothing and is not counted as a drop. Every A_MEN and A_BIST_MEN is low for at least one cycle on each side of a
+change of A_BIST_EN, as the SRAM datasheet requires. The links keep passing traffic during BIST, and claimed packets
+are dropped and counted. BIST destroys the contents of every SRAM and invalidates every track, so the model and the
+tile must be loaded again. The pin-level behaviour is in the Alchiba-FDE interface document, section BIST.
 
 Scan
 ----
