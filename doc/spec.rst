@@ -206,16 +206,15 @@ prints ``FIGURE evals_per_lane_cycle 0.6247``.
 Size
 ----
 
-At ``LANES`` = 3 the design is about 1.6 times the estimate of 30,000 cells. The synthesis of the layout flow
-gives 47,977 standard cells, 8,614 of them registers, for the frozen RTL (Layout runs, run 10), under the ceiling of 60,000.
-The last changes before freeze added 1,956 cells to the 46,021 of run 09, most of them for the landmark motion
-of the track table (section Tracks). Nothing was added
-to the design or left out of it to move the count. Most of the excess is multiplexing that the structure of the
-plan asks for. Every lane reads any node or leaf of either node file buffer through its own read port, and every
-requester of the crossbar picks its byte from the four 64-bit capture registers of the banks. In the trial
-synthesis the node file took 6,187 cells at three lanes and 7,568 at four, and the pixel crossbar 5,833 and 7,488,
-against about 3,600 for a lane itself. All three grow with ``LANES``, and each further lane added about 8,000
-cells.
+At ``LANES`` = 3 the design is about 1.6 times the estimate of 30,000 cells. The synthesis of the layout flow gives
+47,977 standard cells, 8,614 of them registers, for the frozen RTL (Layout runs, run 10), under the ceiling of 60,000,
+at which the sign-off's size check stops (1.5 times the 40,000 planned cells). The last changes before freeze added
+1,956 cells to the 46,021 of run 09, most of them for the landmark motion of the track table (section Tracks). Nothing
+was added to the design or left out of it to move the count. Most of the excess is multiplexing that the structure of
+the plan asks for. Every lane reads any node or leaf of either node file buffer through its own read port, and every
+requester of the crossbar picks its byte from the four 64-bit capture registers of the banks. In the trial synthesis
+the node file took 6,187 cells at three lanes and 7,568 at four, and the pixel crossbar 5,833 and 7,488, against about
+3,600 for a lane itself. All three grow with ``LANES``, and each further lane added about 8,000 cells.
 
 Stage-major schedule
 --------------------
@@ -850,8 +849,8 @@ Static drop is at most 3% per rail, split between the block and the chip because
 from the feed points to any cell or macro pin, and the chip takes 1% from its supply to the feed points. The feed
 points are the crossings of the block's TopMetal1 straps with the chip's TopMetal2 straps, assumed east to west with a
 strap of each rail every 200 um, VDD at y = 100 + 200k and VSS at y = 200 + 200k (k = 0 to 8). The block's IR run
-feeds each rail only at these points and not over whole straps, and it must meet the block's share of 2% against the
-locked limit of 3%. No IR run has been made yet.
+feeds each rail only at these points and not over whole straps, and the sign-off holds each rail to the block's share
+of 2%.
 
 
 Fill
