@@ -48,6 +48,7 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 31   `31_large_model`_       1.6 RTL, 42,132 cells      fill     +0.418   0.000    +0.116   0      1     2,303,531 (62%)
 32   `32_port_registers`_     1.6 RTL, 42,132 cells      fill     +0.422   0.000    +0.112   0      1     2,303,442 (62%)
 33   `33_release_1_6`_       1.6 RTL, 42,132 cells      fill     +0.422   0.000    +0.112   0      1     2,303,442 (62%)
+34   `34_limits`_            every release              limits   --       --       --       --     --    --
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -77,14 +78,15 @@ the sign-off run's figures without fill. Run 26 is the release run of all six re
 
 Runs 27 to 30 belong to release 1.5, the compact derivative. Run 27 lays nothing out: it reads the sign-off's logic
 cell count of releases 1.4 and 1.4.1. Run 28 is the placement of release 1.5 in the 425-row outline, judged at the
-global route: its row is trial F, with the global route's own slack and hold, and the utilization is over the
-compact core. Run 29 is release 1.5's sign-off (three whole runs, the first two failing on the fill's window and
-width rules), with the sign-off run's figures without fill. The one DRC marker is again the TopMetal2 minimum. Run
-30 is the release run of all seven releases from a clean checkout; its figures are release 1.5's, equal to run
-29's. Run 31 is release 1.6, the large-model derivative at 8.70 ns in the outline of releases 1.0 to 1.4.1, with
-its second sign-off's figures; its one DRC marker is the TopMetal2 minimum. Run 32 is release 1.6 again with the port registers'
-clock branch fixed at the tree stage, with its sign-off's figures. Run 33 is the release run of all eight releases
-from a clean checkout; its figures are release 1.6's, equal to run 32's.
+global route: its row is trial F, with the global route's own slack and hold, and the utilization is over the compact
+core. Run 29 is release 1.5's sign-off (three whole runs, the first two failing on the fill's window and width rules),
+with the sign-off run's figures without fill. The one DRC marker is again the TopMetal2 minimum. Run 30 is the release
+run of all seven releases from a clean checkout; its figures are release 1.5's, equal to run 29's. Run 31 is release
+1.6, the large-model derivative at 8.70 ns in the outline of releases 1.0 to 1.4.1, with its second sign-off's
+figures; its one DRC marker is the TopMetal2 minimum. Run 32 is release 1.6 again with the port registers' clock
+branch fixed at the tree stage, with its sign-off's figures. Run 33 is the release run of all eight releases from a
+clean checkout; its figures are release 1.6's, equal to run 32's. Run 34 lays nothing out: it runs the sign-off's size
+and static-drop checks of every release against the limits of 60,000 cells and 2%.
 
 The sign-off extraction was tried on the fill at each release (the ``fill_extraction`` row of
 ``signoff/pending``). Each try compared the sign-off parasitics of the filled layout with those of the same layout
@@ -100,6 +102,7 @@ Run  Release   Filled layout against                            Command
 29   1.5       release 1.5's final DEF (``--only parasitics``)  1.6d
 30   1.1       release 1.0's unfilled layout                    1.6d
 33   1.6       release 1.6's final DEF (``--only parasitics``)  1.6d
+34   1.6       release 1.6's final DEF (``--only parasitics``)  1.6d
 ==== ========= ================================================ =========
 
 .. _01_standin: 01_standin.rst
@@ -135,6 +138,7 @@ Run  Release   Filled layout against                            Command
 .. _31_large_model: 31_large_model.rst
 .. _32_port_registers: 32_port_registers.rst
 .. _33_release_1_6: 33_release_1_6.rst
+.. _34_limits: 34_limits.rst
 
 Floorplan
 ---------

@@ -38,18 +38,20 @@ typical and fast corners with the fill (runs 32 and 33, doc/releases.rst).
 The figures of release 1.5 are from its release run, run 30 (commit a781337), equal to those of its first sign-off,
 run 29. The figures of release 1.6 are from its release run, run 33 (commit c381890), equal to those of its sign-off, run 32. Where the fill
 matters, a figure is given from the sign-off run, whose extraction leaves the fill out, and from our own checks with
-every fill shape grounded. Release 1.6 is held to release 1.0's targets at 8.70 ns in release 1.0's outline.
+every fill shape grounded. Release 1.6 is held to release 1.0's targets at 8.70 ns in release 1.0's outline. The logic cell counts, and the drops against the 2% bar,
+are from run 34 (commit 93116ec), on layouts equal byte for byte to those of runs 30 and 33.
 
 | Target | Specification (1.5; 1.6 where it differs) | Release 1.5, run 30 | Release 1.6, run 33 | Source |
 |---|---|---|---|---|
 | Die area | at most 3,100,000 um2, 65% at the start; 1.6: release 1.0's outline, at most 60% at the start | 3,071,879 um2 (1,903.20 x 1,614.06 um), 65.0% | 3,733,736 um2 (1,903.20 x 1,961.82 um), 59.3% | sign-off goal, own check utilization |
+| Logic cells of the synthesized netlist, buffers and ties aside | at most 60,000, where the sign-off's size check stops | 38,353 (run 34) | 38,268 (run 34) | sign-off |
 | Power on the frame workload, typical corner | at most 70.5 mW | 67.7 mW at 125 MHz | 64.7 mW at 115 MHz | sign-off |
 | Workload cycles and throughput | exactly 151,657; at least 0.4 evaluations per lane per cycle | 151,657; 0.6246 | 151,657; 0.6246 | sign-off |
 | Setup, `func`, slow corner | 8.00 ns; 1.6: 8.70 ns; 260 ps uncertainty | +0.397 ns without fill, +0.170 ns with the fill | +0.422 ns without fill, +0.396 ns with the fill (the node store read) | sign-off, own check slack_check |
 | Hold, fast corner, both modes | 50 ps uncertainty, aim +0.05 ns | +0.068 ns without fill, +0.083 ns with the fill | +0.112 ns without fill, +0.111 ns with the fill | sign-off, own check slack_check |
 | Clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 2.19 ns, 0.37 ns with the fill (slow) | 2.12 ns, 0.36 ns with the fill (slow) | own check clock_tree_check |
 | Port registers from the mean clock arrival | within 100 ps at every corner | 60, 36 and 37 ps (slow, typical, fast) with the fill | 52, 54 and 59 ps (slow, typical, fast) with the fill | own check clock_tree_check |
-| Static IR drop per rail | 3% (2% for the block) | 0.124% at the feed points of release 1.5's outline | 0.101% at the feed points of releases 1.0 to 1.4.1 | sign-off |
+| Static IR drop per rail | 2% for the block, the sign-off's bar (3% with the chip's 1%) | 0.124% at the feed points of release 1.5's outline | 0.101% at the feed points of releases 1.0 to 1.4.1 | sign-off, again in run 34 |
 | Density, DRC, LVS, antennas | the kit's rules | clean but TopMetal2 (0%, the chip's), with Metal2 and Metal3 filled densely around the notch; seam of two copies clean | clean but TopMetal2, with Metal2 filled densely; seam of two copies clean | sign-off, own checks density and seam_drc |
 | Liberty models against the block | within 50 ps | within 31.1 ps | within 25.4 ps | own check views_check |
 | Two abutted copies | close at slow and fast, both modes | seam setup +4.60 ns (slow), seam hold +0.43 ns (fast) | seam setup +5.29 ns (slow), seam hold +0.57 ns (fast) | own check abutment |
@@ -65,13 +67,13 @@ locked testbench; the layout flow from synthesis to GDS with its ECO stages; rel
 1.0, run 30); release 1.5's layout, sign-off and own checks (runs 28 and 29), its hand-off views
 (`make handoff_1.5`) and its release run with all seven releases (run 30); release 1.6's RTL, bench copy, layout,
 sign-off and own checks (runs 31 and 32), CI through its global placement, and its release run with all eight
-releases (run 33).
+releases (run 33); the size and static-drop bars of 60,000 cells and 2% on every release (run 34).
 
 Open:
 
 - `signoff/pending`: the TopMetal2 density minimum of the filled blocks, which the chip must meet over the block, and
-  the sign-off extraction, which leaves fill out (a `tool:` row, tried again in runs 29, 30 and 33 with the same
-  result). Releases 1.1 to 1.6 are therefore SIGNOFF OPEN, not signed off by the command's verdict.
+  the sign-off extraction, which leaves fill out (a `tool:` row, tried again in runs 29, 30, 33 and 34 with the
+  same result). Releases 1.1 to 1.6 are therefore SIGNOFF OPEN, not signed off by the command's verdict.
 
 Noticed and left, with their records in `runs/` and the design review: two mutants that only add SRAM reads survive
 the sign-off bench and are caught by monitors inside the design (`make bench_monitors`); Activ is 36.9% against the
