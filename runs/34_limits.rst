@@ -48,8 +48,8 @@ items of release 1.6 (``report.json``)::
     ir   drop/VDD  0.10083 % (at most 2), 1.21 mV at clkbuf_leaf_183_clk (108.917, 1860.21)
     ir   drop/VSS  0.077917 % (at most 2), 0.935 mV at gen_lane[2].u_tree_lane.compare_low[5]$_DFF_P_ (1892.1, 653.637)
 
-A verdict of SIGNOFF PARTIAL is what ``--only`` gives. The whole sign-off of every release with the new limits is
-the next ``make signoff``.
+A verdict of SIGNOFF PARTIAL is what ``--only`` gives. Run 35 signs off releases 1.0, 1.1, 1.3, 1.5 and 1.6 whole
+with the new limits.
 
 Fill extraction tried again
 ---------------------------

@@ -49,6 +49,7 @@ Run  Record                  Netlist                    Stage    WNS (ns) TNS (n
 32   `32_port_registers`_     1.6 RTL, 42,132 cells      fill     +0.422   0.000    +0.112   0      1     2,303,442 (62%)
 33   `33_release_1_6`_       1.6 RTL, 42,132 cells      fill     +0.422   0.000    +0.112   0      1     2,303,442 (62%)
 34   `34_limits`_            every release              limits   --       --       --       --     --    --
+35   `35_signoff_limits`_    1.6 RTL, 42,132 cells      fill     +0.422   0.000    +0.112   0      1     2,303,442 (62%)
 ==== ======================= ========================== ======== ======== ======== ======== ====== ===== ===================
 
 Area is that of all cells and macros after repair, with the utilization of the core. The overflow is the
@@ -86,7 +87,8 @@ run of all seven releases from a clean checkout; its figures are release 1.5's, 
 figures; its one DRC marker is the TopMetal2 minimum. Run 32 is release 1.6 again with the port registers' clock
 branch fixed at the tree stage, with its sign-off's figures. Run 33 is the release run of all eight releases from a
 clean checkout; its figures are release 1.6's, equal to run 32's. Run 34 lays nothing out: it runs the sign-off's size
-and static-drop checks of every release against the limits of 60,000 cells and 2%.
+and static-drop checks of every release against the limits of 60,000 cells and 2%. Run 35 signs off releases 1.0, 1.1,
+1.3, 1.5 and 1.6 whole with those limits; its figures are release 1.6's.
 
 The sign-off extraction was tried on the fill at each release (the ``fill_extraction`` row of
 ``signoff/pending``). Each try compared the sign-off parasitics of the filled layout with those of the same layout
@@ -139,6 +141,7 @@ Run  Release   Filled layout against                            Command
 .. _32_port_registers: 32_port_registers.rst
 .. _33_release_1_6: 33_release_1_6.rst
 .. _34_limits: 34_limits.rst
+.. _35_signoff_limits: 35_signoff_limits.rst
 
 Floorplan
 ---------

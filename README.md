@@ -67,13 +67,16 @@ locked testbench; the layout flow from synthesis to GDS with its ECO stages; rel
 1.0, run 30); release 1.5's layout, sign-off and own checks (runs 28 and 29), its hand-off views
 (`make handoff_1.5`) and its release run with all seven releases (run 30); release 1.6's RTL, bench copy, layout,
 sign-off and own checks (runs 31 and 32), CI through its global placement, and its release run with all eight
-releases (run 33); the size and static-drop bars of 60,000 cells and 2% on every release (run 34).
+releases (run 33); the size and static-drop bars of 60,000 cells and 2% on every release (run 34),
+and whole sign-offs with them of releases 1.0, 1.1, 1.3, 1.5 and 1.6 (run 35; release 1.5's own checks unfinished).
 
 Open:
 
 - `signoff/pending`: the TopMetal2 density minimum of the filled blocks, which the chip must meet over the block, and
   the sign-off extraction, which leaves fill out (a `tool:` row, tried again in runs 29, 30, 33 and 34 with the
   same result). Releases 1.1 to 1.6 are therefore SIGNOFF OPEN, not signed off by the command's verdict.
+- Releases 1.2, 1.4 and 1.4.1 have had no whole sign-off with the limits of run 34 (only its size and drop checks),
+  and release 1.5's own checks in run 35 did not finish; the next whole `make signoff` takes them.
 
 Noticed and left, with their records in `runs/` and the design review: two mutants that only add SRAM reads survive
 the sign-off bench and are caught by monitors inside the design (`make bench_monitors`); Activ is 36.9% against the
